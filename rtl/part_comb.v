@@ -183,11 +183,15 @@ module part_comb (
         end
     end
 
-    // registers power up at random, so the checks start with the first reset
-    reg checking = 1'b0;
+    // registers power up at random, and for the first cycles a reset seen here can be a leftover of the
+    // reset pipeline (four stages from the top's pin), so the checks start with a reset that comes later
+    reg [3:0] power_cycles = 4'd0;
+    reg       checking = 1'b0;
 
-    always @(posedge gated_clk) begin
-        if (reset)
+    always @(posedge clk) begin
+        if (power_cycles != 4'd15)
+            power_cycles <= power_cycles + 4'd1;
+        if (reset && power_cycles == 4'd15)
             checking <= 1'b1;
     end
 

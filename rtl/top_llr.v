@@ -67,11 +67,15 @@ module top_llr (
     // The multipliers and one carry-propagate adder serve several steps of an element in turn, and some registers
     // are read up to four cycles after they are written. Elements are at least 16 cycles apart, because each is one
     // 16-word group of the input.
-    // registers power up at random, so the checks start with the first reset
-    reg checking = 1'b0;
+    // registers power up at random, and for the first cycles a reset seen here can be a leftover of the
+    // reset pipeline (four stages from the top's pin), so the checks start with a reset that comes later
+    reg [3:0] power_cycles = 4'd0;
+    reg       checking = 1'b0;
 
     always @(posedge clk) begin
-        if (reset)
+        if (power_cycles != 4'd15)
+            power_cycles <= power_cycles + 4'd1;
+        if (reset && power_cycles == 4'd15)
             checking <= 1'b1;
     end
 
