@@ -146,14 +146,11 @@ top_cell_gds := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_2
 top_part_gds := $(wildcard build/pud_part/final.gds)
 top_black_boxes := $(if $(top_part_gds),fakeram7_256x32|fakeregfile_32x46,pud_part)
 
-# KLayout mirrors a block whose LEF has no ORIGIN about its left edge in place of its right one, so the
-# stream reads a copy of the partition's abstract with the origin stated
-top_stream_lefs := $(filter-out build/pud_part/views/pud_part.lef,$(top_lefs)) build/pud_top/pud_part_stream.lef
+# KLayout finds relative LEF paths from the DEF's folder, and without the partition's LEF it mirrors the east
+# partitions about the wrong edge, so the stream gets absolute paths
+top_stream_lefs := $(abspath $(top_lefs))
 
-build/pud_top/pud_part_stream.lef: build/pud_part/views/pud_part.lef
-	sed 's/^\(  FOREIGN pud_part .*\)$$/\1\n  ORIGIN 0 0 ;/' $< > $@
-
-top-final: top-route build/pud_top/pud_part_stream.lef
+top-final: top-route
 	$(stage) pud_top final final.odb $(top_stages) flow/scripts/top_final.tcl build/pud_top/detail_route.stamp \
 	    -- openroad -exit flow/scripts/top_final.tcl
 	$(stage) pud_top gds final.gds flow/scripts/gds.py build/pud_top/final.stamp $(top_stream_lefs) $(top_cell_gds) \

@@ -46,9 +46,9 @@ set scan_first_block u_part0
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set strap_m7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
-set strap_m8 {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0}
-set strap_m9 {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0}
+set strap_m7 {-width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0}
+set strap_m8 {-width 1.8 -spacing 1.0 -pitch 10.8 -offset 4.0}
+set strap_m9 {-width 1.8 -spacing 1.0 -pitch 10.8 -offset 4.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
@@ -69,6 +69,9 @@ set clock_max_wire 40
 set clock_balance_tolerance 10.0
 set clock_balance_buffers 40
 set repair_hold_margin 15
+set repair_slew_margin 20
+set port_skew_target 30.0
+set port_skew_rounds 3
 
 # routing and fill
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

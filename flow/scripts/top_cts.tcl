@@ -16,6 +16,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 
+# the builder's clusters in the narrow spine can leave a leaf with a few sinks far away
+repair_clock_nets -max_wire_length $clock_max_wire
+
 # a strong root at the pin, since the port is modelled with a weak driver
 set port_box [[$block findBTerm $clock_port] getBBox]
 set root_location [list [microns [$port_box xCenter]] [expr {[microns [$port_box yMax]] + 2.0}]]
@@ -55,9 +58,6 @@ dict for {row pins} $rows {
         [lindex $entry 2] connect $net
     }
 }
-
-# the builder's clusters in the narrow spine can leave a leaf with a few sinks far away
-repair_clock_nets -max_wire_length $clock_max_wire
 detailed_placement
 
 # the partitions' registers see the clock between their views' shortest and longest clock tree paths
@@ -128,10 +128,43 @@ foreach corner $repair_corners {
     report_clock_latency -scenes $corner > $out/cts_latency_$corner.txt
 }
 
+# registers on port paths are held within a few tens of ps of the mean arrival, so those on an early
+# leaf get a delay buffer of their own; the late side has no such remedy and is only reported
+proc port_registers {} {
+    set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] "^($::clock_port|scan_en)\$"]
+    set pins {}
+    foreach end [find_timing_paths -from [get_ports $inputs] -scenes SS -group_path_count 100000] {
+        lappend pins [get_full_name [$end pin]]
+    }
+    foreach end [find_timing_paths -to [all_outputs] -scenes SS -group_path_count 100000] {
+        lappend pins [get_full_name [[[$end path] start_path] pin]]
+    }
+    set cells [lmap pin [lsort -unique $pins] { expr {[string first / $pin] > 0 ? [file dirname $pin] : [continue]} }]
+    return [lsearch -all -inline -not [lsort -unique $cells] u_part*]
+}
+set report [open $out/cts_port_registers.txt w]
+for {set round 0} {$round < $port_skew_rounds} {incr round} {
+    set mean [mean_clock_arrival clk SS]
+    set early {}
+    foreach cell [port_registers] {
+        set offset [expr {[pin_arrival $cell/CLK SS] - $mean}]
+        if {$offset < -$port_skew_target} {
+            dict lappend early [get_full_name [get_nets -of_objects [get_pins $cell/CLK]]] $cell/CLK
+            puts $report [format "round %d: %s %.1f ps from the mean" $round $cell $offset]
+        }
+    }
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $pins] -buffer_name clk_port_delay
+    }
+    estimate_parasitics -placement
+}
+close $report
+
 # scan_en is held by case analysis in each mode, so its own net is repaired with the case lifted
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

@@ -9,7 +9,9 @@ global_route -congestion_report_file $out/global_route_congestion.rpt -verbose
 # repair on the routed estimate, then route again what repair and legalisation touched
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+
+# slews grow from the estimate to extraction, so the broadcast nets to the four partitions get margin
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin
 set_case_analysis 1 [get_ports scan_en]
