@@ -30,6 +30,26 @@ set MODE $mode
 set clock_tree_built 1
 read_sdc flow/pud_top.sdc
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the case moves from
+# the port to the scan flops' SE pins, and the clock gates see scan_en free and pass the clock
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+    if {![llength $scan_enables]} {
+        error "no scan flop found"
+    }
+    set_case_analysis 1 $scan_enables
+
+    # the SDC took the mean clock arrival with the gated registers unclocked, so the shift budgets
+    # (4000 ps late, 0 early at every port) are set again against the mean of all registers
+    set outside [at_mean_arrival clk]
+    set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+    set_input_delay {*}$outside -max 4000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 4000 [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}
+
 # the SDC sets port loads, so the parasitics are read after it
 read_spef $::env(TOP_SPEF)
 foreach part $partitions {
@@ -84,12 +104,12 @@ if {abs($setup) > $limit || abs($hold) > $limit} {
     error "no constrained path in the design"
 }
 
-# in shift mode the D pins and the functional outputs are held by case analysis, but every SI must be timed
+# every endpoint timed in both modes, and every SI in shift mode
 sta::with_output_to_variable unconstrained {check_setup -verbose}
 set scan_inputs [regexp -all -line {^\s+\S+/SI$} $unconstrained]
 set lines [llength [split [string trim $unconstrained] \n]]
 puts "FLAT CHECK_SETUP $mode $corner $lines lines, untimed SI pins $scan_inputs"
-if {$mode eq "func" && [string trim $unconstrained] ne ""} {
+if {[string trim $unconstrained] ne ""} {
     puts $unconstrained
     error "check_setup is not clean"
 }
