@@ -37,7 +37,7 @@ set pin_corner_keepout 2.0
 
 # power grid
 set rail_width 0.018
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 

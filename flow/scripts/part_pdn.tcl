@@ -24,6 +24,7 @@ add_pdn_stripe -grid macros -layer M5 {*}$macro_strap_m5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-pdngen
+# without trimming, the strap pieces between macros reach the rows that border each halo
+pdngen -skip_trim
 
 write_stage pdn
