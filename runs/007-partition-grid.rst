@@ -38,17 +38,23 @@ from the synthesized area at 53%, and synthesis now gives 41,422 cells.
 Detailed routing took 1,883 s on 4 threads, and the whole ``make part``
 about 47 minutes.
 
-``signoff run signoff/pud_part.toml --record`` passed every check except
-``rtl``, which stays open (527 registers and 40 SRAM inputs without a
-partner, as in run 006). The sign-off lines of the run:
+``signoff run signoff/pud_part.toml --record`` failed only on three pending
+rows under which nothing failed any more (gatesim, ir and record), which
+were then removed, and left ``rtl`` open (527 registers and 40 SRAM inputs
+without a partner, as in run 006). Its lines:
 
 .. code-block:: text
 
-   PASS  gatesim      (23 of 23 once the stale pending row is removed)
-   FAIL  ir           drop/VDD 0.37114 % (at most 0.6), 2.6 mV at u_fft.u_butterfly_32.register_file.u_line.u_macro
-                      drop/VSS 0.39786 % (at most 0.6), 2.79 mV (fails only on the stale pending row)
-   OPEN  rtl          4 of 6 items passed
-   figures: setup_slack_ns=0.006357 hold_slack_ns=0.004351 power_mw=29.446 die_area_um2=14272
+   FAIL  gatesim      22 of 23 items passed, 344 s
+   FAIL  ir           2 of 3 items passed, 438 s
+           fail pending/drop/VDD: nothing fails under the pending row pud_part:ir:drop/VDD: remove the row
+   OPEN  rtl          4 of 6 items passed, 563 s
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL pud_part (not signed off): 24 passed; failed: gatesim, ir, record; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+and from its report, ``drop/VDD 0.37114 % (at most 0.6), 2.6 mV`` and
+``drop/VSS 0.39786 % (at most 0.6), 2.79 mV``, both beside the delay-line
+register file.
 
 The setup margin fell from 14.4 to 6.4 ps, and hold from 6.8 to 4.4 ps. The
 denser straps take 4.4% more of M5, and the partition's hold margin is now
