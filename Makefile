@@ -22,7 +22,7 @@ part_gds := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_22012
 .PHONY: top top-synth top-floorplan top-scan top-pins top-pdn top-global-place top-place top-stitch top-cts top-route
 .PHONY: top-final
 .PHONY: ci-flow ci-checks check-floorplan clean-flow check-scan check-flat check-targets check-reset check-latency
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top top-sources
 
 all: part top
 
@@ -196,7 +196,13 @@ check-latency:
 signoff-part: part-views
 	signoff run signoff/pud_part.toml
 
+# the bump feed points follow the routed top's straps, and sign-off reads the committed copy
+top-sources: top-final
+	cp build/pud_top/power_sources.toml signoff/pud_top.power.toml
+
 signoff-top: top-final signoff-part
+	cmp -s build/pud_top/power_sources.toml signoff/pud_top.power.toml || \
+	    { echo "signoff/pud_top.power.toml differs from the routed top's feed points: make top-sources"; exit 1; }
 	signoff run signoff/pud_top.toml
 
 signoff: signoff-part signoff-top

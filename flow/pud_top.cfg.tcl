@@ -39,8 +39,8 @@ set clock_port clk
 set pin_layers {M5 M7}
 set pin_pitch 0.5
 
-# scan chains run through the top's own flops and then the partitions in this order
-set scan_first_block u_part0
+# scan chains leave this partition for the top's own flops
+set scan_last_block u_part3
 
 # power grid
 set rail_width 0.018

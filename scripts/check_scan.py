@@ -55,10 +55,10 @@ def instances(path, module):
     fail(f"{path} does not define module {module}")
 
 
-# a chain list has a header line 'chain K: scan_in[K], N flops, EXIT' for each chain, then the level's own flops
-# from scan_in to EXIT, one a line; at the top EXIT is u_part0/scan_in[K], and the chain goes on through chain K
-# of every partition in turn, as the RTL connects them
-HEADER = re.compile(r"^chain (\d+): scan_in\[(\d+)\], (\d+) flops, (scan_out\[(\d+)\]|(\w+)/scan_in\[(\d+)\])$")
+# a chain list has a header line 'chain K: ENTRY, N flops, scan_out[K]' for each chain, then the level's own flops
+# from ENTRY to scan_out, one a line; at the top ENTRY is u_part3/scan_out[K], and the chain comes there from
+# scan_in[K] through chain K of every partition in turn, as the RTL connects them
+HEADER = re.compile(r"^chain (\d+): (scan_in\[(\d+)\]|(\w+)/scan_out\[(\d+)\]), (\d+) flops, scan_out\[(\d+)\]$")
 
 
 def read_chains(path, level):
@@ -72,12 +72,12 @@ def read_chains(path, level):
             current = int(header.group(1))
             if current in chains:
                 fail(f"{path}:{number}: chain {current} is listed twice")
-            if {int(index) for index in header.group(2, 5, 7) if index is not None} != {current}:
+            if {int(index) for index in header.group(3, 5, 7) if index is not None} != {current}:
                 fail(f"{path}:{number}: chain {current} names the pins of another chain")
-            exit_block = header.group(6)
-            if (level == "pud_part") != (exit_block is None) or exit_block not in (None, PARTITIONS[0]):
-                fail(f"{path}:{number}: chain {current} does not end where a chain of {level} ends")
-            chains[current] = {"count": int(header.group(3)), "flops": []}
+            entry_block = header.group(4)
+            if (level == "pud_part") != (entry_block is None) or entry_block not in (None, PARTITIONS[-1]):
+                fail(f"{path}:{number}: chain {current} does not start where a chain of {level} starts")
+            chains[current] = {"count": int(header.group(6)), "flops": []}
             continue
         words = line.split()
         if current is None or len(words) != 1:
@@ -109,7 +109,7 @@ def expand(arguments):
         part_chains = read_chains(arguments.part_chains, "pud_part")
         part_flops = scan_flops(arguments.part_netlist, "pud_part")
         for chain in paths:
-            paths[chain] += [(part, name) for part in PARTITIONS for name in part_chains[chain]]
+            paths[chain] = [(part, name) for part in PARTITIONS for name in part_chains[chain]] + paths[chain]
         expected |= {(part, name) for part in PARTITIONS for name in part_flops}
 
     # every element a scan flop of its netlist, each on exactly one chain

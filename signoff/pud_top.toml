@@ -1,4 +1,4 @@
-include = "signoff/pud_top.limits.toml"
+include = ["signoff/pud_top.limits.toml", "signoff/pud_top.power.toml"]
 design = "design.json"
 
 [files]
