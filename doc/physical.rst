@@ -86,12 +86,21 @@ Partition power
 ---------------
 
 The standard cells draw from M1 and M2 followpin rails. M5 straps (0.12 um
-wide, 5.4 um pitch) and M6 straps (0.288 um wide, 5.4 um pitch) carry the
+wide, 2.7 um pitch) and M6 straps (0.288 um wide, 5.4 um pitch) carry the
 supply across the partition, and the M6 straps carry the partition's supply
 pins, to which the top's M7 straps connect. The macros keep their M4 supply
 stripes, which run east to west every 0.768 um for each net. Extra M5 straps
 at a 2.16 um pitch cross each macro, so every stripe meets a via of its own
 net.
+
+The M5 pitch is set by the rows that end at a macro halo. A row there is fed
+from one side only, so its rail runs from the halo to the first M5 strap
+without relief. At 5.4 um that stub reached 5 um, and a clock buffer at the
+end of one dropped 5.8 mV (0.83%, against the partition's share of 0.6%).
+pdngen also trims strap pieces between macros to the span of the M6 straps
+that they meet, which left the first row above the pilot SRAM's halo without
+a via for 16 um. The grid is therefore built with ``pdngen -skip_trim``, and
+the M5 pitch of 2.7 um holds every stub under 2.7 um.
 
 Top floorplan
 -------------
@@ -132,12 +141,21 @@ Top power
 ---------
 
 The spine's cells use M1 and M2 rails and M5 and M6 straps as in the
-partition. Vertical M7 straps (0.544 um wide, 10.8 um pitch) run over the
+partition. Vertical M7 straps (0.544 um wide, 5.4 um pitch) run over the
 whole die and join the partitions' M6 supply pins to the M8 mesh, since M6
-and M8 both run east to west. M8 and M9 straps are 1.6 um wide at a 21.6 um
+and M8 both run east to west. M8 and M9 straps are 1.8 um wide at a 10.8 um
 pitch. The vias between M6 and M7 use a cut pitch of 0.078 um and those
 between M8 and M9 a cut pitch of 0.114 um, because pdngen's default arrays
 break the kit's via spacing rules above M6.
+
+The SoC feeds the block from bumps on a square grid of 43.2 um for each rail,
+with the VSS grid offset by half a pitch in both directions. Each bump lands
+on the nearest M9 strap of its net and feeds it along its 16 um pad, so the
+top's final stage writes one feed point every 2 um along that length. The
+points go to sign-off as ``[power] sources`` in ``signoff/pud_top.power.toml``,
+which ``make top-sources`` copies from the routed top and ``make signoff-top``
+compares with it. The partition's IR-drop share is 0.6% and the top's 1.4%
+of the supply, since the two drops add.
 
 Clocking and scan
 -----------------
@@ -151,6 +169,71 @@ same drive and flavour. Both have D, CLK and an inverting QN output, and SDFH
 gives QN = not D while SE is low, so the swap keeps the function. SE joins the
 ``scan_en`` port and SI loops back to the flop's own QN until the chains are
 stitched after placement.
+
+At the top, chain K runs from ``scan_in[K]`` through chain K of ``u_part0``
+to ``u_part3`` in turn, as the RTL connects them, and then through the top's
+own flops to ``scan_out[K]``. The top's flops are stitched only after
+placement. Putting them at the end of the chain leaves the ``scan_in`` of
+every partition connected as in the RTL, so the equivalence check sees a
+change at ``scan_out`` alone. Each chain takes one column of the spine, west
+to east in the order of the ``scan_out`` pins. It leaves ``u_part3`` near the
+middle of the south row, runs north to the end of the column through the half
+nearer ``u_part3`` and back south through the other half, then goes on south
+to a buffer beside its pin.
+
+Clock trees
+-----------
+
+In the partition, the SRAM and register-file clock pins come off the clock
+net before the tree is built, because the tree builder would give the macros
+a tree of their own, clocked well apart from the flops. Once the register
+tree stands, each macro gets a ``BUFx12f`` leaf buffer beside its clock pins,
+fed from the net of the nearest leaf buffer, so a macro is clocked like the
+registers around it. The SDC is then read again with the clock built, and
+timing is repaired at SS and FF.
+
+At the top, the four partition clock pins also come off the net while the
+builder balances the spine's registers and clock gates. A ``BUFx24`` root
+stands 2 um above the clock pin, and a trunk of placed buffers runs up the
+spine axis: one between the rows and one in each row between its two
+partitions' clock pins. The partitions' views give the insertion delay inside
+the partition, and delay buffers go into the trunk or the register root
+until the partition pins plus that insertion lie within 10 ps of the mean
+arrival at the spine's registers. Registers on port paths that arrive more
+than 30 ps before the mean get a delay buffer on a leaf of their own, since
+sign-off holds port registers within 50 ps of the mean.
+
+Routing and hand-off views
+--------------------------
+
+The partition routes signals on M2 to M6 and the clock on M4 to M6, and the
+top routes up to M7. Global routing reduces the capacity of M2 by half and of
+M3 to M7 by 20% to 30% to leave room for pin access. After detailed routing,
+the final stage inserts fill, extracts parasitics at each corner, and writes
+the database, DEF, netlist and SPEF, and KLayout streams the GDS from the
+routed DEF.
+
+``make part-views`` writes the partition's hand-off views from its final
+database: the abstract LEF with the pins in the spine's order, the netlist,
+the SPEF, the SDC, and a Liberty timing model for SS, TT and FF. Each Liberty
+file is written in an OpenROAD session of its own, because with several
+corners loaded every view takes the slow corner's clock-to-output delay and
+hides hold misses at the top. The timing models come from the SDC without
+``set_driving_cell``, so that the clock port's driver is not counted into
+every arc. The top uses these views for all four placements.
+
+Flat timing
+-----------
+
+``make check-flat`` times both levels as one design in OpenSTA: the top's
+final netlist with each partition copy linked to the partition's final
+netlist, the top's SPEF and each copy's SPEF read with its instance path, at
+SS and FF in both modes. It fails on negative slack, on an unannotated net,
+on a cell without a model, and on any endpoint that ``check_setup`` finds
+untimed. In shift mode the case analysis on ``scan_en`` moves to the scan
+flops' SE pins, because OpenSTA passes no clock edge through an ICG whose SE
+is held at 1. The shift-mode port budgets are then set again against the
+mean arrival of all registers.
 
 Constraints
 -----------
@@ -272,24 +355,29 @@ Every OpenROAD run uses four threads.
 Results
 -------
 
-The figures below come from the placed databases at SS, with ideal clocks,
-scan flops, the clock gates, 5% OCV and 30 ps setup uncertainty. The top is
-timed with the partition's SS timing view.
+The figures below come from the routed and extracted databases of run 007
+(partition) and run 008 (top), as ``signoff`` and ``make check-flat``
+measured them. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at
+SS and FF with 8 ps. The macros have typical views only, so paths through
+them and the IR drop are estimates.
 
 =============================== ================ ================
 Figure                          ``pud_part``     ``pud_top``
 =============================== ================ ================
-cells from synthesis            41,287           23,757
-flops                           4,865            3,456
-cells after placement           41,435           23,912
-SLVT share after placement      7.9%             8.3%
-utilization after placement     53.3%            60.4% of the spine rows
-worst setup slack               +11.3 ps         +6.7 ps
-total negative slack            0                0
-run time, synthesis to placed   about 5 minutes  about 3 minutes
+cells from synthesis            41,422           23,816
+cells after routing             44,477           29,246
+die                             97.524 x         219.672 x
+                                146.340 um       311.580 um
+utilization at the floorplan    53.0%            59.9% of the spine rows
+SLVT share after routing        7.4%             8.9%
+worst setup slack, alone        +6.4 ps          +12.5 ps
+worst hold slack, alone         +4.4 ps (FF)     +3.4 ps (FF)
+static IR drop, worst rail      0.398%           1.114% at the bumps
+power at TT                     29.4 mW          124.4 mW with the partitions
+flat setup at SS, both levels   +1.4 ps          (same design)
+flat hold at FF, both levels    +3.4 ps          (same design)
 =============================== ================ ================
 
-Both levels exceed their first cell estimates (26,000 and 15,000) by about
-60%, which is why the partition outline is larger than the first estimate of
-80.5 um by 121 um. The worst paths of both levels run through 22 to 24
-levels of logic. The figures are taken before clock tree synthesis.
+The cell counts exceed the first estimates (26,000 and 15,000) by about 60%,
+which is why the partition outline is larger than the first estimate of
+80.5 um by 121 um.

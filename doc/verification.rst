@@ -28,8 +28,8 @@ Scan shift
 
 ``check_scan.py --level pud_part`` and ``--level pud_top`` simulate a shift
 in Icarus on the final netlist of the level. At the top the partitions are
-their own final netlist, so each top chain runs through the top's segment
-and then the same chain of ``u_part0`` to ``u_part3``.
+their own final netlist, so each top chain runs through the same chain of
+``u_part0`` to ``u_part3`` and then through the top's segment.
 
 ============================ ======================================================
 Input                        Default
@@ -42,12 +42,12 @@ macros                       ``models/*.v``
 ============================ ======================================================
 
 The chain list of each level holds, for each of the chains 0 to 7, a header
-line ``chain K: scan_in[K], N flops, EXIT`` and then the level's own flops
-from ``scan_in[K]`` to the exit, one instance a line. The exit is
-``scan_out[K]`` in the partition and ``u_part0/scan_in[K]`` at the top, where
-the chain goes on through chain K of ``u_part0`` to ``u_part3`` in turn, as
-the RTL connects them. The partition's list then gives the rest of the
-order.
+line ``chain K: ENTRY, N flops, scan_out[K]`` and then the level's own flops
+from the entry to ``scan_out[K]``, one instance a line. The entry is
+``scan_in[K]`` in the partition and ``u_part3/scan_out[K]`` at the top, where
+the chain comes from ``scan_in[K]`` through chain K of ``u_part0`` to
+``u_part3`` in turn, as the RTL connects them. The partition's list gives
+that part of the order.
 
 The kit has RVT models only. LVT and SLVT cells have the same function, so
 the netlists are copied under ``build/targets/scan/`` with every cell named
