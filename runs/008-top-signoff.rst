@@ -61,7 +61,21 @@ report stood:
 
 with ``drop/VDD 1.104 % (at most 1.4), 7.73 mV at u_part1`` and
 ``drop/VSS 1.1139 % (at most 1.4), 7.8 mV at u_part2``. Every other check of
-the first run passed, DRC included (1,216 s on 141 of 704 windows).
+the first run passed, DRC included (1,216 s on 141 of 704 windows). A
+second whole run with ``--record``, once the partition's report stood, gave
+
+.. code-block:: text
+
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN pud_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=124.35 period_ns=1 setup_slack_ns=0.012462 hold_slack_ns=0.003356 ...
+
+and runs/signoff.csv holds its figures.
+
+``make check-scan`` shifted every chain of both levels in Icarus:
+``SCAN PASS pud_part, 8 chains in 117 s`` and ``SCAN PASS pud_top, 8 chains
+in 2129 s``, the top's chains 2,864 to 2,868 flops long through all four
+partitions.
 
 Flat timing (``scripts/check_flat_timing.sh`` on both final netlists and
 their SPEF):

@@ -20,7 +20,7 @@ pud_top,excepted_endpoints,0
 pud_top,exceptions,1
 pud_top,hold_slack_ns,0.003356
 pud_top,period_ns,1
-pud_top,power_mw,6.56799
+pud_top,power_mw,124.352
 pud_top,setup_slack_ns,0.012462
 pud_top,synth_cells,23816
 pud_top,timed_endpoints,14302

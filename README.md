@@ -14,7 +14,7 @@ The block is **not signed off**. Both levels are routed to GDS at 1.0 GHz
 and have run through every sign-off check. The partition (run 007) passes
 every check but the rtl proof, which is open, so its verdict is SIGNOFF
 OPEN. The top (run 008) passes every check of its own, and its levels check
-waits for the partition. Flat timing across both levels passes at SS and FF
+waits for the partition, so its verdict is SIGNOFF OPEN. Flat timing across both levels passes at SS and FF
 in both modes. The own target checks miss the port skew at the spine
 registers of two placements in the flat clock tree (54.5 and 56.3 ps against
 50 ps).
@@ -53,9 +53,9 @@ and the flat and target figures from `make check-flat` and
 | Port skew, top port registers | 50 ps | 34.1 ps (sign-off) | 008 |
 | Port skew at the spine registers, flat | 50 ps | SS: u_part0 45.6, u_part1 **54.5**, u_part2 48.1, u_part3 **56.3** ps; FF at most 37.6 ps | 008 |
 | Clock slew | 60 ps at TT | partition 31.5 ps, top 38.8 ps | 007, 008 |
-| Static IR drop | 0.6% partition, 1.4% top | partition 0.398%; top in the run record | 007, 008 |
+| Static IR drop | 0.6% partition, 1.4% top | partition 0.398%, top 1.114% at the bumps | 007, 008 |
 | DRC, LVS, routing | clean | both levels clean, 0 router violations | 007, 008 |
-| Scan chains | every chain shifts | partition 8 chains pass; top in the run record | 008 |
+| Scan chains | every chain shifts | partition 8 chains of 608 or 609 flops, top 8 chains of up to 2,868 flops through all levels (`make check-scan`) | 007, 008 |
 | Mutants | 85% of 30, 70% of 20 control | top 96.7% and 85%, partition 96.7% and 70% | 007, 008 |
 | Coverage | 90% lines and branches | top 99.7% and 99.4%, partition 99.3% and 99.1% | 007, 008 |
 
