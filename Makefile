@@ -175,6 +175,10 @@ check-floorplan: part-global-place
 clean-flow:
 	rm -rf build/pud_part build/pud_top
 
+# the late change, on copies of the frozen sources and databases, and the hand-off views
+include flow/eco.mk
+include flow/handoff.mk
+
 # own checks of the targets that sign-off does not measure
 check-scan: part-final top-final
 	$(PYTHON) scripts/check_scan.py --level pud_part
@@ -194,7 +198,7 @@ check-latency:
 
 # whole sign-off: every level rebuilt to GDS, the command at each level, then the own checks (run with make -k)
 signoff-part: part-views
-	signoff run signoff/pud_part.toml
+	signoff run signoff/pud_part.toml --record
 
 # the bump feed points follow the routed top's straps, and sign-off reads the committed copy
 top-sources: top-final
@@ -203,7 +207,7 @@ top-sources: top-final
 signoff-top: top-final signoff-part
 	cmp -s build/pud_top/power_sources.toml signoff/pud_top.power.toml || \
 	    { echo "signoff/pud_top.power.toml differs from the routed top's feed points: make top-sources"; exit 1; }
-	signoff run signoff/pud_top.toml
+	signoff run signoff/pud_top.toml --record
 
 signoff: signoff-part signoff-top
 	$(MAKE) -k check-scan check-flat check-targets check-reset check-latency

@@ -56,3 +56,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_alloc_cycles"
 max = 10000
+
+[[goal]]
+figure = "die_area_um2"
+max = 68446.0

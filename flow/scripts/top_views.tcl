@@ -1,0 +1,55 @@
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "pud_top"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+source flow/platform.cfg.tcl
+source flow/$design.cfg.tcl
+set out $::env(OUT)
+set_thread_count 4
+file mkdir $out/views
+
+# the top reads its partitions through the views that the driver names, the frozen ones or the ECO's
+proc level_libs {corner} {
+    set libs [concat [cell_libs $corner] $::macro_libs]
+    if {$::design eq "pud_top"} {
+        lappend libs $::env(PART_VIEWS)/pud_part_$corner.lib
+    }
+    return $libs
+}
+
+set clock_tree_built 1
+if {[info exists ::env(SDC_MODE)]} {
+
+    # one mode's constraints as written, drivers included, with the budgets' reference register chosen
+    # at both corners as in the flow
+    define_corners {*}$repair_corners
+    foreach corner $repair_corners {
+        foreach lib [level_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $out/final.odb
+    set MODE $::env(SDC_MODE)
+    read_sdc $sdc_file
+    write_sdc $out/views/${design}_$MODE.sdc
+
+} else {
+
+    # one corner a session, since with several loaded every view takes the slow clock-to-output
+    foreach lib [level_libs $corner] {
+        read_liberty $lib
+    }
+    read_db $out/final.odb
+    set MODE func
+
+    # the SDC's port drivers are skipped, because write_timing_model counts a driver into every arc
+    rename ::set_driving_cell ::sdc_set_driving_cell
+    proc ::set_driving_cell {args} {}
+    read_sdc $sdc_file
+    rename ::set_driving_cell {}
+    rename ::sdc_set_driving_cell ::set_driving_cell
+
+    read_spef $out/final.spef
+    write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
+    if {$corner eq "SS"} {
+        write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+    }
+}
