@@ -9,7 +9,8 @@ set black_boxes {}
 set abc_delay_ps 750
 set max_slvt_pct 32
 
-# floorplan
+# floorplan: the outline is frozen, and the utilization that it gives is reported against the target
+set die_size {97.524 146.340}
 set target_utilization 0.53
 set aspect_ratio 1.5
 set core_margin 1.08
@@ -45,7 +46,7 @@ set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 set place_density 0.65
-set repair_setup_margin 0.0
+set repair_setup_margin 15.0
 
 # scan chains, each through a band of flops in lanes of about this height (um)
 set scan_lane_height 2.7
@@ -54,7 +55,7 @@ set scan_lane_height 2.7
 set repair_corners {SS FF}
 set clock_wire_layer M5
 set clock_buffer BUFx12f_ASAP7_75t_L
-set repair_hold_margin 15
+set repair_hold_margin 25
 
 # routing, and fill in every flavour, since a gap takes the filler of the cells beside it
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

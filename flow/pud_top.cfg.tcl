@@ -68,10 +68,12 @@ set clock_cluster_diameter 20
 set clock_max_wire 40
 set clock_balance_tolerance 10.0
 set clock_balance_buffers 40
-set repair_hold_margin 15
+set repair_hold_margin 25
 set repair_slew_margin 20
-set port_skew_target 30.0
+set port_skew_target 12.0
 set port_skew_rounds 3
+set spine_skew_target 10.0
+set spine_skew_rounds 3
 
 # routing and fill
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}

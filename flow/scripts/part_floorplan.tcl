@@ -28,15 +28,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# outline of the given aspect whose core holds the cells at the target utilization, on whole sites and rows
+# the frozen outline, on whole sites and rows inside the core margin
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $swap_area + $macro_area) / $target_utilization}]
-set die_width [expr {(($aspect_ratio + 1) * $core_margin + sqrt(pow(($aspect_ratio - 1) * $core_margin, 2) + $aspect_ratio * $core_area)) / $aspect_ratio}]
-set core_width [expr {round(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set core_height [expr {round(($aspect_ratio * $die_width - 2 * $core_margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]
+if {abs($die_height / $die_width - $aspect_ratio) > 0.01} {
+    error [format "outline %.3f x %.3f um is not of aspect %.2f" $die_width $die_height $aspect_ratio]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -24,6 +24,12 @@ foreach module $black_boxes {
 read_slang --top $design -D SYNTHESIS --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
+# map register arrays to flops before synth, because memory -nomap widens small ones and renames
+# their flops, and the rtl check then finds no partner for them (case tables are left to synth)
+yosys proc
+memory_collect
+memory_map {t:$mem_v2} {r:WR_PORTS>0} %i
+
 synth -top $design -flatten -booth -run :fine
 opt -fast -full
 memory_map

@@ -75,6 +75,8 @@ proc view_insertion {corner} {
     return [expr {($min_rise + $min_fall + $max_rise + $max_fall) / 4}]
 }
 proc pin_arrival {pin corner} {
+    # the arrival is read off the timing graph, which must be up to date
+    sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
     return [sta::time_sta_ui [dict get $times clk $corner]]
 }
@@ -160,6 +162,55 @@ for {set round 0} {$round < $port_skew_rounds} {incr round} {
     estimate_parasitics -placement
 }
 close $report
+
+# the spine registers that talk to a partition are held to that partition's registers, which see the
+# clock at the partition's pin plus the insertion that its view gives; the tree above puts them early,
+# because they stand near the trunk, so those on an early leaf get a delay buffer of their own
+proc spine_registers {part} {
+    set registers {}
+    foreach pin [get_pins "$part/in_* $part/rst_n"] {
+        foreach start [get_fanin -to $pin -flat -startpoints_only] {
+            lappend registers [get_full_name [get_cells -of_objects $start]]
+        }
+    }
+    foreach pin [get_pins $part/pt_*] {
+        foreach end [get_fanout -from $pin -flat -endpoints_only] {
+            lappend registers [get_full_name [get_cells -of_objects $end]]
+        }
+    }
+    set registers [lsort -unique $registers]
+    return [lmap cell $registers { expr {[llength [get_pins -quiet $cell/CLK]] ? $cell : [continue]} }]
+}
+set report [open $out/cts_spine_registers.txt w]
+for {set round 0} {$round < $spine_skew_rounds} {incr round} {
+    set early {}
+    foreach name [dict keys $partitions] {
+        set target [expr {[pin_arrival $name/$clock_port SS] + [view_insertion SS]}]
+        foreach cell [spine_registers $name] {
+            set offset [expr {[pin_arrival $cell/CLK SS] - $target}]
+            if {$offset < -$spine_skew_target} {
+                dict lappend early [get_full_name [get_nets -of_objects [get_pins $cell/CLK]]] $cell/CLK
+                puts $report [format "round %d: %s %s %.1f ps from the partition's registers" $round $name $cell $offset]
+            }
+        }
+    }
+    if {![dict size $early]} break
+    dict for {net pins} $early {
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins [lsort -unique $pins]] \
+            -buffer_name clk_spine_delay
+    }
+    estimate_parasitics -placement
+}
+foreach corner $repair_corners {
+    foreach name [dict keys $partitions] {
+        set target [expr {[pin_arrival $name/$clock_port $corner] + [view_insertion $corner]}]
+        set offsets [lmap cell [spine_registers $name] { expr {[pin_arrival $cell/CLK $corner] - $target} }]
+        puts $report [format "%s %s: %d spine registers, %.1f to %.1f ps from the partition's registers" $corner $name \
+            [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+}
+close $report
+puts [exec cat $out/cts_spine_registers.txt]
 
 # scan_en is held by case analysis in each mode, so its own net is repaired with the case lifted
 unset_case_analysis [get_ports scan_en]
