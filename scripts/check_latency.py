@@ -15,25 +15,28 @@ EVENT = re.compile(r"(RESET|PILOT|FLOOR|PARTIAL|LLR)((?: \w+=\d+)+)")
 CLEAR_CYCLES = 64
 
 
-def sources():
-    rtl = sorted(ROOT.glob("rtl/*.v")) + sorted(ROOT.glob("rtl/*.sv"))
-    models = sorted(ROOT.glob("models/*.v"))
-    bench = [ROOT / "tb/probe/icg_model.v", ROOT / "tb/pud_tb.sv", ROOT / "tb/probe/latency_tb.sv"]
+def sources(source):
+    rtl = sorted(source.glob("rtl/*.v")) + sorted(source.glob("rtl/*.sv"))
+    models = sorted(source.glob("models/*.v"))
+    bench = [source / "tb/probe/icg_model.v", source / "tb/pud_tb.sv", source / "tb/probe/latency_tb.sv"]
+    missing = [str(path) for path in bench if not path.is_file()]
+    if not rtl or missing:
+        sys.exit(f"LATENCY FAIL: no RTL or bench under {source}: {' '.join(missing) or 'rtl/*.v'}")
     return [str(path) for path in rtl + models + bench]
 
 
-def build(simulator, folder):
+def build(simulator, folder, source):
     folder.mkdir(parents=True, exist_ok=True)
     if simulator == "verilator":
         command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                    "-Wno-style", "-j", "2", "--Mdir", str(folder / "obj"), "--top-module", "latency_tb",
-                   "-o", "probe", *sources()]
+                   "-o", "probe", *sources(source)]
         program = [str(folder / "obj" / "probe")]
     else:
         timescale = folder / "timescale.v"
         timescale.write_text("`timescale 1ns/1ps\n")
         command = ["iverilog", "-g2012", "-o", str(folder / "probe.vvp"), "-s", "latency_tb",
-                   str(timescale), *sources()]
+                   str(timescale), *sources(source)]
         program = ["vvp", "-n", str(folder / "probe.vvp")]
     log = folder / "build.log"
     with open(log, "w") as handle:
@@ -107,10 +110,12 @@ def main():
     parser.add_argument("--run", action="append", help="plusargs of one bench run, repeatable")
     parser.add_argument("--case-dir", help="folder of the case files, default tests/cases")
     parser.add_argument("--build", default="build/tb/latency", help="folder for the probe and its logs")
+    parser.add_argument("--source", type=Path, default=ROOT,
+                        help="folder that holds rtl/, models/ and tb/, for example the ECO's patched copy")
     options = parser.parse_args()
 
     folder = ROOT / options.build / options.sim
-    program = build(options.sim, folder)
+    program = build(options.sim, folder, options.source.resolve())
     failures = []
     total_estimation = total_llr = 0
     print(f"{'run':<24} {'estimations':>11} {'max cycles':>10} {'partials':>9} {'max cycles':>10}")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import functools
+import json
 import os
 import re
 import statistics
@@ -23,6 +24,7 @@ CHANNEL_MAX_UM = 10.0
 PERIOD_PS = 1000.0
 SKEW_SHARE = 0.05
 SKEW_LEAST_PS = 30.0
+IR_DROP_TOTAL_PCT = 2.0
 
 # the pin point may sit up to half a pin length inside the edge
 EDGE_TOLERANCE_UM = 1.0
@@ -336,6 +338,23 @@ def port_skew(arguments):
     return passed
 
 
+def ir_drop_total(part_report, top_report):
+    shares = {}
+    for level, path in (("pud_part", part_report), ("pud_top", top_report)):
+        if not Path(path).is_file():
+            raise Missing(f"missing sign-off report {path}")
+        try:
+            value = json.loads(read(path))["figures"]["ir_drop_pct"]
+        except (KeyError, TypeError, ValueError):
+            raise Missing(f"{path} gives no ir_drop_pct")
+        if not isinstance(value, (int, float)):
+            raise Missing(f"{path} gives ir_drop_pct as {value!r}")
+        shares[level] = float(value)
+    total = sum(shares.values())
+    return report("ir_drop_total_pct", f"{total:.3f}", f"{IR_DROP_TOTAL_PCT:.1f}", total <= IR_DROP_TOTAL_PCT,
+                  f"partition {shares['pud_part']:.3f}% plus top {shares['pud_top']:.3f}%, as sign-off measured them")
+
+
 def main():
     parser = argparse.ArgumentParser(description="targets that the sign-off command does not measure")
     parser.add_argument("--part-netlist", type=Path, default=ROOT / "build/pud_part/final.v")
@@ -354,6 +373,8 @@ def main():
     parser.add_argument("--flat-part-netlist", type=Path, default=ROOT / "build/signoff/pud_part/layout/final.v")
     parser.add_argument("--top-spef-dir", type=Path, default=ROOT / "build/signoff/pud_top/parasitics")
     parser.add_argument("--part-spef-dir", type=Path, default=ROOT / "build/signoff/pud_part/parasitics")
+    parser.add_argument("--part-report", type=Path, default=ROOT / "build/signoff/pud_part/report.json")
+    parser.add_argument("--top-report", type=Path, default=ROOT / "build/signoff/pud_top/report.json")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each sta session")
     parser.add_argument("--out", type=Path, default=ROOT / "build/targets/targets")
@@ -383,6 +404,7 @@ def main():
     target("pin_order_pud_top_south", "0", lambda: top_pins(read_def(arguments.top_def), arguments.interface))
     target("row_channel_um", f"{CHANNEL_MAX_UM:.0f}",
            lambda: row_channel(read_def(arguments.part_def), read_def(arguments.top_def)))
+    target("ir_drop_total_pct", f"{IR_DROP_TOTAL_PCT:.1f}", ir_drop_total, arguments.part_report, arguments.top_report)
     target("port_skew_ps", f"{max(SKEW_SHARE * PERIOD_PS, SKEW_LEAST_PS):.0f}", port_skew, arguments)
 
     failed = results.count(False)

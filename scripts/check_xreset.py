@@ -37,7 +37,7 @@ def fail(message):
     sys.exit(1)
 
 
-def netlist_sources(netlists, folder):
+def netlist_sources(netlists, folder, source):
     kit_cells = set()
     for name in [SEQUENTIAL, *COMBINATIONAL]:
         path = KIT / name
@@ -63,19 +63,22 @@ def netlist_sources(netlists, folder):
         sources.append(copy)
 
     # modules that no netlist defines, for example the partition under a top netlist, come from the RTL
-    for path in sorted((ROOT / "rtl").glob("*.v")):
+    for path in sorted((source / "rtl").glob("*.v")):
         if not set(MODULE.findall(path.read_text())) & defined:
             sources.append(path)
     return sources, [KIT / name for name in COMBINATIONAL]
 
 
 def build(arguments, folder):
-    bench = ROOT / "tb/probe/xreset_tb.v"
-    models = sorted((ROOT / "models").glob("*.v"))
+    source = arguments.source.resolve()
+    bench = source / "tb/probe/xreset_tb.v"
+    models = sorted((source / "models").glob("*.v"))
     if arguments.netlist:
-        design, cells = netlist_sources(arguments.netlist, folder)
+        design, cells = netlist_sources(arguments.netlist, folder, source)
     else:
-        design, cells = sorted((ROOT / "rtl").glob("*.v")), []
+        design, cells = sorted((source / "rtl").glob("*.v")), []
+    if not design:
+        fail(f"no RTL under {source}")
     for path in [bench, *models, *design, KIT / SEQUENTIAL]:
         if not path.is_file():
             fail(f"missing source {path}")
@@ -130,6 +133,8 @@ def main():
     parser.add_argument("--force-x", choices=FORCEABLE, help="leave this output undriven, to see the check fail")
     parser.add_argument("--limit", type=int, default=20000, help="cycles before the bench gives up")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
+    parser.add_argument("--source", type=Path, default=ROOT,
+                        help="folder that holds rtl/, models/ and tb/, for example the ECO's patched copy")
     parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
 
