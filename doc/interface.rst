@@ -133,6 +133,14 @@ W3     23:16   ``reserved``      any                    reserved, ignored
 
 The number of pilots per stream and symbol is Np = 4 x ``prb_count``.
 
+In the ECO design (the late change) W3 bits 23:16 carry ``max_delay``, the
+maximum delay in taps, 0 to 255. A value of 0, or of 31 and above, sets no
+limit and gives the frozen design's results. A value from 1 to 30 removes
+the taps of delay above it from the window, as the specification's section
+on the maximum delay gives. Senders that want the frozen results write 0
+there. A reserved value written before the change (the frozen design
+accepted any) keeps its results only if it is 0 or 31 and above.
+
 Observable results
 ------------------
 

@@ -10,29 +10,35 @@ signals up to M7 and carries power on M8 and M9.
 Partition floorplan
 -------------------
 
-The outline is sized from the synthesized netlist as it will stand after the
-scan swap. Every ``DFFHQNx1`` becomes an ``SDFHx1``, which adds
-0.0729 um2 per flop (0.3645 against 0.2916 um2). The core holds the standard
-cells and the five macros at 53% utilization, and the outline is a rectangle
-whose north-south side is 1.5 times its east-west side. A margin of 1.08 um
-(four rows) separates the core from the outline on every side, which leaves
-room for the pins and the supply pins on the boundary.
+The outline is frozen at 97.524 um by 146.340 um (14,271.66 um2), the long
+side on the spine. It was sized at RTL freeze from the synthesized netlist as
+it stood after the scan swap, at 53% utilization of the core, and every later
+synthesis is placed on the same outline. Every ``DFFHQNx1`` becomes an
+``SDFHx1``, which adds 0.0729 um2 per flop (0.3645 against 0.2916 um2). A
+margin of 1.08 um (four rows) separates the core from the outline on every
+side, which leaves room for the pins and the supply pins on the boundary.
+The core is 95.364 um (1,766 sites of 0.054 um) by 144.180 um (534 rows of
+0.27 um).
 
-With A the cell area after the swap plus the macro area, u the target
-utilization, m the margin and a the aspect ratio, the outline width W solves
-(W - 2m)(aW - 2m) = A / u. The core width is then rounded to whole sites
-(0.054 um) and the core height to whole rows (0.27 um).
+The floorplan reports the utilization that the frozen outline gives to the
+netlist at hand, cells after the scan swap plus macros over the core area,
+and ``scripts/check_floorplan.py`` holds it within 2 points of the
+specification's 53%.
+
+At RTL freeze the netlist had 41,422 cells and filled 53.0% of the core
+(run 007). The netlist of run 009, whose synthesis maps register arrays to
+flops ahead of ``synth``, gives these figures on the same outline.
 
 =============================== ================
-Quantity                        Value
+Quantity                        Run 009
 =============================== ================
-cells from synthesis            41,287
-flops swapped to ``SDFHx1``     4,865
-cell area from synthesis        5,414.8 um2
-area added by the scan swap     354.7 um2
+cells from synthesis            41,048
+flops swapped to ``SDFHx1``     4,863
+cell area from synthesis        5,409.0 um2
+area added by the scan swap     354.5 um2
 macro area                      1,506.6 um2
-core at 53%                     95.310 um by 143.910 um, 13,716.1 um2
-outline                         97.470 um by 146.070 um
+core                            13,749.6 um2
+utilization at the floorplan    52.9%
 =============================== ================
 
 The 256x32 macros (8.36 um by 42 um) have every signal pin on one 42 um side

@@ -283,3 +283,43 @@ The limit is 12 cycles. Over the 16-PRB two-symbol workload the allocation
 takes 8,993 cycles from the first packet word to the last LLR, against a
 limit of 10,000.
 
+
+Maximum delay (late change)
+---------------------------
+
+The late change adds a maximum delay to the window. It is built as an ECO of
+the frozen partition, from the patch in ``eco/``, and this section describes
+the ECO design only. The frozen design ignores the field.
+
+The packet's W3 bits 23:16 carry the maximum delay ``D`` in taps. A
+partition keeps ``L = D`` when bits 23:21 are zero and ``L = 0`` otherwise,
+so every value from 32 to 255 means no limit. ``L`` is latched with
+``thr_mult`` at the first pilot of each symbol, so it travels with its
+allocation as the other settings do, and reset clears it to 0.
+
+Step 5 of the channel estimation becomes: tap ``n`` is kept when
+``4 P[n] > thr_mult x min(F3, Fcap)`` and not (``L != 0`` and ``n < 32``
+and ``n > L``). The taps removed by the limit are those of delay
+``L < d <= 31``. Precursor taps (``n >= 32``, ``d < 0``) are never beyond the
+maximum delay, since a tap of negative delay cannot be told apart from one
+of a delay above 31, and the ramp already treats them as early. A window of
+tap 0 alone cannot be programmed, and ``L = 31`` removes no tap.
+
+Only the window uses the limit. The passes of step 4 classify every tap by
+its power exactly as before, so ``F1`` to ``F3``, the skip of read pass 2,
+the estimation latency, the floor sum on ``pt_floor`` and the top's noise are
+those of the frozen design for the same input. A path beyond the limit is
+removed from the estimate but not from the noise, so it acts as interference
+that the floor leaves out, and only the SNR clip bounds the LLRs then.
+
+The windowed taps written back to the pilot SRAM carry the limit too, so both
+back transforms see the same window. Both copies of the limit (the packet's
+and the symbol's) are 5-bit control registers, 10 flops in each partition,
+and the compare adds one term to the select of the window register, so no
+cycle count changes.
+
+The limit acts on the 64-tap grid at every PRB count. Zero padding spreads a
+path over about 64 / Np taps on each side of its delay, and a path between
+two taps leaks into its neighbours, so a limit close to the largest path
+delay cuts into the path's own lobe. A limit should be set at least 64 / Np
+taps, and never less than 8 taps, beyond the largest path delay.

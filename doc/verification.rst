@@ -170,34 +170,62 @@ Mutants and coverage
 --------------------
 
 The sign-off command draws mutants of the RTL and runs the top-level
-testbench on each. With the default draw the bench catches 29 of 30 mutants
-and 17 of 20 control mutants at the top, and 29 of 30 and 15 of 20 at the
-partition. Line and branch coverage are 99.7% and 99.3% at the top and 99.3%
-and 99.0% at the partition. The survivors below were read against the
-specification. None was shown to change an output that the interface
-specification defines, so each stays listed here with its reason.
+testbench on each. A run of the bench on the frozen RTL with the default
+draw catches 29 of 30 mutants (96.7%, two more proved equivalent) and 14 of
+20 control mutants (70%) at the partition, where the bar for control
+mutants is exactly 14. At the top the bench catches 29 of 30 and 17 of 20.
+Line and branch coverage are 99.7% and 99.3% at the top and 99.3% and 99.0%
+at the partition.
 
-============================== ==================================================================
-Survivor                       Reason
-============================== ==================================================================
-``part_fft_butterfly.v:67``    the changed drain count still gives 16 cycles that are not zero,
-                               and the count is only compared with zero (proved by enumeration)
-``part_fft.v:34`` and ``:36``  the transform's clock gate stays open longer after reset, which
-                               changes power only
-``part_thr.v:273``             the skip decision reads a count that every written pass rewrites
-                               before it is used
-``part_seq.v:350``             the tag is equal for every sample of a block, and blocks never
-                               interleave at the ramp
-``part_in.v:92``               the latched settings differ only for a packet during estimation,
-                               which the section rules exclude
-``part_seq.v:279``             the hold is redundant, because the second window starts before
-                               the first window's last write is counted
-``part_thr.v:226``             a pass never ends in the floor engine's first idle cycle
-``part_in.v:101``              one extra pilot write after reset goes to address 0, which the
-                               next symbol's first pilot overwrites before it is read
-``part_comb.v:179``            the partition's data buses change while ``pt_valid`` is low,
-                               where the interface specification leaves them undefined
-============================== ==================================================================
+Each survivor of the partition's draw was applied to a copy of the RTL, and
+every bench test was run on it with the ports of the top and of a partition
+traced in every cycle. The top's ports are the same as on the frozen RTL in
+every cycle, and a partition's ports differ only for ``part_comb.v:179``, in
+cycles where they are undefined. None of the survivors below changes an
+output that the interface specification defines, so a test cannot catch
+them, and each stays listed here with its reason.
+
+============================== ========= ==================================================================
+Survivor                       Level     Reason
+============================== ========= ==================================================================
+``part_fft_butterfly.v:67``    top       the changed drain count still gives 16 cycles that are not zero,
+                                         and the count is only compared with zero (proved by enumeration)
+``part_fft.v:36``              top       the transform's clock gate stays open longer after reset, which
+                                         changes power only
+``part_thr.v:273``             top       the skip decision reads a count that every written pass rewrites
+                                         before it is used
+``part_seq.v:350``             top       the tag is equal for every sample of a block, and blocks never
+                                         interleave at the ramp
+``part_fft.v:34``              partition the transform's clock gate stays open when no block is in flight.
+                                         Registers that then take new values are behind a valid flag or
+                                         restarted by the next block's first sample, so only power changes
+``part_in.v:92``               partition ``prb_count`` follows each packet's word 0 at once instead of the
+                                         first pilot. It is read only by the inverse transforms and the first
+                                         floors of an estimation, and the next packet reaches a partition only
+                                         after the allocation's last data word, which the top accepts only
+                                         after that estimation
+``part_seq.v:279``             partition the hold never decides a launch. In the first pair the second window
+                                         starts before the first window's last write is counted. In the
+                                         second pair a window waits for two read passes of 64 cycles and the
+                                         floor engine, so the first pair's second back transforms have ended
+                                         at least 9 cycles earlier
+``part_thr.v:226``             partition ``engine_step`` is cleared on every idle cycle of the floor engine
+                                         instead of at the end of a pass. Passes end at least 64 cycles apart
+                                         and the engine works for at most 25 of them, so at least 39 idle
+                                         cycles have cleared the step before a pass ends
+``part_in.v:101``              partition ``pilot_write`` is high during reset and for one cycle after it.
+                                         Estimation reads only pilot SRAM words that the next symbol's pilots
+                                         or windowed taps have rewritten, and the energy of stream 0 restarts
+                                         at that stream's first pilot
+``part_comb.v:179``            partition ``pt_re`` also loads between partials, in cycles where neither
+                                         ``pt_valid`` nor ``pt_floor`` is high and the interface
+                                         specification leaves it undefined
+``part_comb.v:70``             partition ``stage_valid`` is not cleared by reset, but it shifts in the low
+                                         ``data_valid`` of every reset cycle. The top clears the words in
+                                         flight two cycles before a partition enters reset, so a partial left
+                                         in the pipeline reaches ``pt_re`` while reset still holds
+                                         ``pt_valid`` low, and none follows the reset
+============================== ========= ==================================================================
 
 Code that no input reaches: the transform's last ``else`` branch (its clock
 runs only when it is busy, outside scan shift), the saturation arms of

@@ -1,0 +1,275 @@
+Integration notes
+=================
+
+Errigal-PUD is delivered to chip integration as one hard block, ``pud_top``,
+which the SoC places twice, one instance for each 100 MHz carrier. Each
+instance has its own clock pin ``clk`` (1.0 GHz), reset, scan and stream
+ports, and the two instances share only the supplies. Inside, the
+top's logic stands in a north-south spine between four copies of the
+partition ``pud_part`` (physical design document, Top floorplan). The block
+is not signed off yet, and its open items stand in ``signoff/pending``.
+
+Every figure that a run measured is given once, in the table under Measured
+figures, with its run. The other values below are set by the design.
+
+Outline and pins
+----------------
+
+The views, the pin order and the bump positions below are those of the
+block placed R0.
+
+============================== =============================================
+Item                           Value
+============================== =============================================
+outline                        219.672 um by 311.580 um (68,445.40 um2)
+signal pins                    90, all on the south edge
+pin layers                     M5 and M7 in turn, ``clk`` on M5
+pin pitch                      0.5 um
+pin size                       0.024 um (M5) or 0.032 um (M7) wide, 0.4 um deep
+supply pins                    M9 straps (see Power)
+layers blocked over the block  M1 to M9
+============================== =============================================
+
+The abstract blocks every layer over the block, so no SoC route crosses it.
+
+Pin order on the south edge
+---------------------------
+
+The ``dm_`` and ``llr_`` buses sit at the foot of the spine in the order of
+the interface specification (Pin order on the south edge), ``dm_`` west of
+the clock pin and ``llr_`` east of it, with the scan pins outside them.
+Counting from ``clk``, every second pin is on M7. The positions are pin
+centres from the west edge in the abstract of run 008.
+
+============================================== =========================================== ===== ===================
+Group                                          Pins, west to east                          Count x (um)
+============================================== =========================================== ===== ===================
+``scan_in``                                    ``scan_in[7]`` to ``scan_in[0]``            8     87.852 to 91.344
+``dm_data``                                    ``dm_data[31]`` to ``dm_data[0]``           32    91.836 to 107.344
+demapper control                               ``dm_last``, ``dm_valid``, ``dm_ready``,    4     107.820 to 109.328
+                                               ``dm_error``
+clock                                          ``clk``, on the spine axis                  1     109.836
+reset and decoder control                      ``rst_n``, ``llr_ready``, ``llr_valid``,    4     110.352 to 111.852
+                                               ``llr_last``
+``llr_data``                                   ``llr_data[0]`` to ``llr_data[31]``         32    112.336 to 127.836
+``scan_en``                                    ``scan_en``                                 1     128.336
+``scan_out``                                   ``scan_out[0]`` to ``scan_out[7]``          8     128.844 to 132.368
+============================================== =========================================== ===== ===================
+
+Port budgets
+------------
+
+A budget is the share of the clock period that a port path takes outside the
+block. It counts from the mean clock arrival at the block's registers, not
+from the ``clk`` pin. An input delay of 450 ps lets the SoC's path from its
+launching register reach the pin 450 ps after the edge as the block's
+registers see it, and the block uses the rest of the period. An output delay
+of 400 ps leaves the SoC's path from the pin to its capturing register
+400 ps, setup included. With minimum delays of 0, an output can change from
+that edge on and an input must not change before it, so the SoC's own paths
+must cover the hold of its registers and any skew between its clock and the
+block's.
+
+============================================== ====== ========== =========== =====
+Ports                                          Dir    func max   shift max   min
+============================================== ====== ========== =========== =====
+``dm_valid``, ``dm_last``, ``dm_data``         in     450 ps     4000 ps     0
+``dm_ready``, ``dm_error``                     out    450 ps     4000 ps     0
+``llr_ready``                                  in     400 ps     4000 ps     0
+``llr_valid``, ``llr_last``, ``llr_data``      out    400 ps     4000 ps     0
+``rst_n``, ``scan_en``, ``scan_in``            in     500 ps     4000 ps     0
+``scan_out``                                   out    500 ps     4000 ps     0
+============================================== ====== ========== =========== =====
+
+Every input, ``clk`` included, is driven by a ``BUFx2_ASAP7_75t_R``, and every
+output carries 5 fF. Setup uncertainty is 30 ps and hold uncertainty 8 ps in
+both modes.
+
+Clock
+-----
+
+The ``clk`` pin lies on the spine axis. A ``BUFx24`` root 2 um north of the
+pin and a trunk of placed buffers up the spine feed the top's registers and
+the four partition clock pins (physical design document, Clock trees). The
+block has no other clock and no asynchronous input.
+
+Because the budgets count from the mean arrival at the registers, the SoC's
+tree must bring ``clk`` to the block's pin earlier than to the neighbouring
+registers by the block's insertion delay. The timing views give the
+insertion at each corner as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk``. Sign-off holds every register on a
+port path within 5% of the period (50 ps) of the mean arrival. Inside the
+block, flat timing finds the spine's registers on partition port paths
+outside that rule in two placements. Those paths end inside the block and do
+not reach its pins.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the pin like
+any other input and takes the same budget, so the SoC must drive it from a
+register on the instance's clock, and ``clk`` must run while it is low. The
+minimum length is 4 cycles (four rising edges with ``rst_n`` low), which
+covers the reset pipelines of both levels. The interface specification
+(Reset) gives the ports' behaviour, in short: ``dm_ready`` and ``llr_valid``
+fall in the cycle after ``rst_n`` is sampled low, and ``dm_ready`` rises no
+earlier than 4 cycles after it is sampled high.
+
+Scan
+----
+
+====================== ===================================================================
+Item                   Value
+====================== ===================================================================
+chains                 8, from ``scan_in[K]`` to ``scan_out[K]``
+order of chain K       ``scan_in[K]``, chain K of ``u_part0``, ``u_part1``, ``u_part2`` and
+                       ``u_part3``, the top's own flops, ``scan_out[K]``
+shift clock            100 MHz
+``scan_en``            1 to shift, 0 in functional mode
+====================== ===================================================================
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of every
+clock gate, so every gate passes the clock while it is high. An ``SDFH``
+flop gives QN = not SI in shift, so every stage inverts, and ``scan_out[K]``
+repeats ``scan_in[K]`` after N cycles for a chain of N flops, inverted when N
+is odd. The flow writes the order of each level's flops to
+``build/pud_top/scan_chains.txt`` and ``build/pud_part/scan_chains.txt``, in
+the format of the own checks (Scan shift). The shift simulation holds
+``rst_n`` high.
+
+The shift-mode SDC times the chains at 100 MHz with the shift budgets above.
+Both modes hold ``scan_en`` constant by case analysis, so its change between
+shift and capture is not timed, and capture is neither simulated nor timed
+on its own.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
+straps, which run north to south over the core. Below them an M8 mesh and
+vertical M7 straps carry the supply down to the partitions' M6 straps.
+
+============================== ================================================
+Item                           Value
+============================== ================================================
+supply pins                    M9 straps, 1.8 um wide, 20 per net, 10.8 um
+                               apart on each net, ``VDD`` from x = 6.98 um and
+                               ``VSS`` from x = 4.18 um (left edges)
+supply in the analysis         0.63 V (SS)
+bump pitch                     43.2 um on a square grid for each rail
+``VSS`` grid                   offset from the ``VDD`` grid by half a pitch in
+                               both directions
+bump pad                       16 um, fed along its length every 2 um
+IR drop share, static          ``pud_part`` 0.6%, ``pud_top`` 1.4% (2% in all)
+macro power, estimated         2.0 mW per 256x32 SRAM (16 in a block), 1.5 mW
+                               per 32x46 register file (4 in a block)
+============================== ================================================
+
+Each bump lands on the nearest M9 strap of its net. In the routed top of
+run 008 the bumps lie at the positions below, pad centres in block
+coordinates, which ``signoff/pud_top.power.toml`` lists point by point.
+
+====== ============================================= ===========================
+Rail   Columns, x (um)                               Rows, y (um)
+====== ============================================= ===========================
+VDD    7.88, 51.08, 94.28, 137.48, 180.68            15.39 + 43.2 k, k = 0 to 6
+VSS    37.48, 80.68, 123.88, 167.08, 210.28          36.99 + 43.2 k, k = 0 to 6
+====== ============================================= ===========================
+
+The two drops add, so the partition and the top each hold their share of the
+2%. The analysis takes the bumps as ideal sources, so the SoC's own drop up
+to the bumps comes on top of the block's, and bumps elsewhere need the
+analysis run again.
+
+Views
+-----
+
+``make handoff`` first brings the frozen flow up to date through
+``part-views`` and ``top-final``, then writes the views of both levels and
+copies them with the layouts into ``build/handoff/frozen/``. ``make
+handoff-eco`` collects the same files from the ECO's databases into
+``build/handoff/eco/``. The ECO is taken on the frozen partition with its
+outline and pins unchanged. The views are built, not committed.
+
+============================== ================================ ====================================
+Set                            Databases                        Run
+============================== ================================ ====================================
+``build/handoff/frozen/``      ``build/pud_part/``,             partition run 007, top run 008
+                               ``build/pud_top/``
+``build/handoff/eco/``         ``build/pud_part_eco/``,         written by the ECO flow
+                               ``build/pud_top_eco/``
+============================== ================================ ====================================
+
+Each set holds the files below for ``pud_part`` and for ``pud_top``, with
+their checksums in ``SHA256SUMS``.
+
+============================== ================================================================
+File                           Content
+============================== ================================================================
+``LEVEL.lef``                  abstract with the pins as placed and the level's layers blocked
+                               (M1 to M6 in the partition, M1 to M9 in the top)
+``LEVEL_SS.lib``,              timing model at each corner in functional mode, each written
+``LEVEL_TT.lib``,              in an OpenROAD session of its own and without the port drivers,
+``LEVEL_FF.lib``               so that the SoC's own driver is counted once
+``LEVEL_func.sdc``,            constraints of each mode as written by OpenROAD, drivers and
+``LEVEL_shift.sdc``            loads included; the budgets refer to the clock pin of an
+                               internal register, so they need the level's netlist
+``LEVEL.v``                    final netlist without taps and fill; ``pud_top.v`` instantiates
+                               ``pud_part``, whose netlist is ``pud_part.v``
+``LEVEL.spef``                 parasitics of the final stage's extraction, for the level's own
+                               nets; a partition's are read once for each copy
+``LEVEL.gds``                  layout; the top's holds the partitions', and the SRAM and
+                               register-file macros are empty cells in both
+============================== ================================================================
+
+The partition's LEF and Liberty come from ``make part-views`` and the top's
+from ``make handoff``, which also writes both levels' SDC of each mode. The
+top reads the partitions through the partition views of the same set.
+
+Estimates
+---------
+
+The SRAM (``fakeram7_256x32``) and register-file (``fakeregfile_32x46``)
+macros have one typical Liberty view, which every corner uses, with their
+delays derated by 0.90 early and 1.10 late and their checks by 1.10 late.
+The following rest on it and are estimates:
+
+* every setup and hold slack of a path that starts or ends at a macro, and so
+  the worst slacks of the partition, the top and flat timing;
+* the clock trees of the partition, whose leaves load the macro clock pins
+  with the typical view's capacitance, and the insertion delays that follow;
+* the power figures and the IR drop, which take the estimated macro powers
+  above.
+
+The port paths of both levels start and end at registers, so the arcs of the
+timing views between a port and ``clk`` pass through no macro.
+
+Measured figures
+----------------
+
+Flat timing is ``make check-flat`` on the top of run 008 with the partition
+of run 007. Sign-off figures are those of each level's own run.
+
+================================================= ====================================== ===========
+Figure                                            Value                                  Run
+================================================= ====================================== ===========
+mean clock arrival at the registers, flat, SS     408.4 ps after the ``clk`` pin         008
+port register skew about the mean, ``pud_top``    34.1 ps (sign-off, limit 50 ps)        008
+port register skew about the mean, ``pud_part``   18.0 ps (sign-off, limit 50 ps)        007
+spine register skew, flat, SS                     ``u_part0`` 45.6, ``u_part1`` 54.5,    008
+                                                  ``u_part2`` 48.1, ``u_part3`` 56.3 ps
+spine register skew, flat, FF                     at most 37.6 ps                        008
+setup slack at SS, ``pud_top`` alone              +12.5 ps                               008
+hold slack at FF, ``pud_top`` alone               +3.4 ps                                008
+flat setup slack at SS, functional mode           +1.4 ps                                008
+flat hold slack at FF, functional mode            +3.4 ps                                008
+flat setup slack at SS, shift mode                +2,900.8 ps                            008
+flat hold slack at FF, shift mode                 +3.4 ps                                008
+scan chain length, ``pud_top``                    2,864 to 2,868 flops                   008
+scan chain length, ``pud_part``                   608 or 609 flops                       007
+static IR drop, ``pud_part``                      0.398% (VSS), 0.371% (VDD)             007
+static IR drop at the bumps, ``pud_top``          1.114% (VSS), 1.104% (VDD)             008
+power at TT, ``pud_part``                         29.4 mW                                007
+power at TT, ``pud_top`` with four partitions     124.4 mW                               008
+bumps                                             35 for each rail, 5 columns by 7 rows  008
+================================================= ====================================== ===========
