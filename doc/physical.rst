@@ -88,6 +88,33 @@ With 114 outputs over the northern half of a 146 um edge the pitch is about
 0.6 um, so pins on one layer stand about 1.2 um apart. The 46 inputs in the
 southern half stand about 1.5 um apart.
 
+The abstract of run 009 places every signal pin on the east edge of an R0
+partition (x = 97.124 um to 97.524 um, 0.4 um deep), in the order below from
+north to south. Pins on M4 are 0.024 um wide and pins on M6 0.032 um. Bus
+bits run from the highest index down.
+
+============== ============================= ===== ========================= =========================
+Group          Pins, north to south          Count y of first and last (um)  Layer
+============== ============================= ===== ========================= =========================
+``pt_floor``   ``pt_floor``                  1     144.348                   M4
+``pt_valid``   ``pt_valid``                  1     143.696                   M6
+``pt_energy``  ``pt_energy[33]`` to ``[0]``  34    143.100 to 122.512        odd bits M4, even bits M6
+``pt_im``      ``pt_im[34]`` to ``[0]``      35    121.884 to 100.620        even bits M4, odd bits M6
+``pt_re``      ``pt_re[34]`` to ``[0]``      35    99.984 to 78.800          even bits M6, odd bits M4
+``scan_out``   ``scan_out[7]`` to ``[0]``    8     78.156 to 73.808          odd bits M4, even bits M6
+``clk``        ``clk``                       1     73.168                    M6
+``rst_n``      ``rst_n``                     1     71.632                    M6
+``scan_en``    ``scan_en``                   1     70.092                    M4
+``scan_in``    ``scan_in[7]`` to ``[0]``     8     68.560 to 57.708          odd bits M6, even bits M4
+``in_valid``   ``in_valid``                  1     56.144                    M6
+``in_kind``    ``in_kind[1]``, ``[0]``       2     54.588, 53.072            ``[1]`` M4, ``[0]`` M6
+``in_last``    ``in_last``                   1     51.516                    M4
+``in_data``    ``in_data[31]`` to ``[0]``    32    49.936 to 1.980           odd bits M6, even bits M4
+============== ============================= ===== ========================= =========================
+
+The 114 outputs stand about 0.62 um apart and the 46 inputs below the clock
+pin about 1.55 um apart. The supply pins are the partition's M6 straps.
+
 Partition power
 ---------------
 
@@ -303,12 +330,44 @@ delay of 20 ps. A spine register needs its data held about 5 ps after the
 edge at FF, and 10 ps are added for skew, so outputs take a minimum delay of
 -15 ps.
 
-============================== ============ ============ ============
-Ports                          func max     shift max    min
-============================== ============ ============ ============
-inputs except ``clk``          500          5000         20
-outputs                        500          5000         -15
-============================== ============ ============ ============
+============================== ====== ========== =========== ======== =========================================
+Ports                          Dir    func max   shift max   min      Reason
+============================== ====== ========== =========== ======== =========================================
+``pt_floor``, ``pt_valid``,    out    500 ps     5000 ps     -15 ps   Half the period. Each output leaves a
+``pt_energy``, ``pt_im``,                                             partition register and goes straight to
+``pt_re``                                                             a spine register, which must hold its
+                                                                      data about 5 ps after the edge at FF.
+                                                                      With 10 ps for skew, the output must not
+                                                                      change before 15 ps after the edge.
+``in_valid``, ``in_kind``,     in     500 ps     5000 ps     20 ps    Half the period. Each input comes from a
+``in_last``, ``in_data``                                              spine register and goes straight to a
+                                                                      partition register. The earliest change
+                                                                      at the pin is the spine register's clock
+                                                                      to output at FF, about 27 ps with the
+                                                                      early derate, less 7 ps of skew.
+``rst_n``                      in     500 ps     5000 ps     20 ps    As the ``in_`` inputs, since the top's
+                                                                      second reset register drives it and the
+                                                                      partition registers it at the pin.
+``scan_in``                    in     500 ps     5000 ps     20 ps    As the ``in_`` inputs. In shift mode a
+                                                                      chain enters from the top's pin or from
+                                                                      the previous partition's ``scan_out``.
+``scan_out``                   out    500 ps     5000 ps     -15 ps   As the ``pt_`` outputs. A chain goes on
+                                                                      to the next partition's ``scan_in`` with
+                                                                      no spine register between, so the two
+                                                                      hold figures meet on one net.
+``scan_en``                    in     500 ps     5000 ps     20 ps    Held by case analysis in both modes (0 in
+                                                                      func, 1 in shift), so the budget times
+                                                                      no path.
+``clk``                        in     none       none        none     The clock, at the middle of the edge.
+============================== ====== ========== =========== ======== =========================================
+
+In run 008 the top drives ``in_valid``, ``in_kind``, ``in_last`` and ``rst_n``
+of all four partitions from one set of spine registers through one buffer,
+since synthesis merged the four equal registers of the spine. Those nets
+reach both rows, which the 500 ps covers. Flat timing of run 008, with the
+partition of run 007, gives the paths that cross into a partition 469.5 ps
+of setup slack at SS and 8.3 ps of hold slack at FF in functional mode, and
+62.1 ps of hold slack at FF in shift mode.
 
 The partition's inputs are driven by a ``BUFx2_ASAP7_75t_R`` and its outputs
 carry 10 fF, the spine wire and a register pin. The driving cell is left out

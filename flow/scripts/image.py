@@ -15,21 +15,17 @@ config.cell_outline_layer = "OUTLINE (235/0)"
 config.produce_labels = False
 config.produce_lef_labels = False
 
-# drawn in this order, the last on top: blockages, macros, cells, straps, pins
+# drawn in this order, the last on top: macros and partitions, cells, pins; the power grid and the wires
+# are left out, since at page size they hide the placement
 styles = {
-    "PLACEMENT_BLK": (0xffd08080, 5, 1),
-    "MACROS": (0xff404060, 2, 2),
-    "CELLS": (0xffa0a0a0, 0, 0),
-    "M5": (0xff4080c0, 0, 0),
-    "M6": (0xffc08040, 0, 0),
-    "M7": (0xff40a040, 0, 0),
-    "M8": (0xffa040a0, 0, 0),
-    "M9": (0xff808000, 0, 0),
-    "M4.PIN": (0xffe02020, 0, 1),
-    "M5.PIN": (0xffe02020, 0, 1),
-    "M6.PIN": (0xffe02020, 1, 1),
-    "M7.PIN": (0xffe02020, 0, 1),
+    "MACROS": (0xff5060a0, 5, 2),
+    "CELLS": (0xff909090, 0, 0),
+    "PINS": (0xffe02020, 0, 1),
 }
+
+# a pin is drawn as a bar into the die, long enough to show at page size
+PIN_BAR_UM = 6.0
+PIN_BAR_WIDTH_UM = 0.3
 
 view = lay.LayoutView()
 view.load_layout(definition, options, True)
@@ -60,11 +56,37 @@ for name, x, y, orient in (match.groups() for match in placed):
     layer = macros if name.startswith(("fake", "pud_")) else cells
     top.shapes(layer).insert(db.DBox(left, bottom, left + width, bottom + height))
 
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if info.name not in styles:
+pins = layout.layer(db.LayerInfo(242, 0, "PINS"))
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+die_left, die_bottom, die_right, die_top = (int(value) / units for value in die.groups())
+section = re.search(r"^PINS.*?^END PINS", text, re.M | re.S)
+entries = re.split(r"^\s*- ", section.group(0), flags=re.M)[1:] if section else []
+signal_pins = [entry for entry in entries if "+ SPECIAL" not in entry]
+for x, y in (re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry).groups() for entry in signal_pins):
+    x, y = int(x) / units, int(y) / units
+    half = PIN_BAR_WIDTH_UM / 2
+    edges = {"west": x - die_left, "east": die_right - x, "south": y - die_bottom, "north": die_top - y}
+    edge = min(edges, key=edges.get)
+    if edge == "west":
+        bar = db.DBox(die_left, y - half, die_left + PIN_BAR_UM, y + half)
+    elif edge == "east":
+        bar = db.DBox(die_right - PIN_BAR_UM, y - half, die_right, y + half)
+    elif edge == "south":
+        bar = db.DBox(x - half, die_bottom, x + half, die_bottom + PIN_BAR_UM)
+    else:
+        bar = db.DBox(x - half, die_top - PIN_BAR_UM, x + half, die_top)
+    top.shapes(pins).insert(bar)
+
+# the die outline, so that the picture shows the block's edge
+outline = layout.layer(db.LayerInfo(243, 0, "DIE"))
+top.shapes(outline).insert(db.DBox(die_left, die_bottom, die_right, die_top))
+styles = {"DIE": (0xff202020, 1, 1), **styles}
+
+indexes = {layout.get_info(index).name: index for index in layout.layer_indexes()}
+for name, (color, pattern, width) in styles.items():
+    if name not in indexes:
         continue
-    color, pattern, width = styles[info.name]
+    info = layout.get_info(indexes[name])
     properties = lay.LayerPropertiesNode()
     properties.source = f"{info.layer}/{info.datatype}@1"
     properties.fill_color = color
