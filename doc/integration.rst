@@ -181,6 +181,19 @@ The two drops add, so the partition and the top each hold their share of the
 to the bumps comes on top of the block's, and bumps elsewhere need the
 analysis run again.
 
+Configuration packet after the late change
+------------------------------------------
+
+The ECO design reads W3 bits 23:16 of the configuration packet as the
+maximum delay in taps, where the frozen design ignored them. Senders that
+want the frozen design's results must write 0 there. A value of 31 or more
+also leaves every tap in place, and a value from 1 to 30 removes the taps of
+delay above it from each stream's window. The limit works on the 64-tap
+grid at every PRB count, so it should lie at least 64 / Np taps, and never
+less than 8 taps, above the largest path delay of the channel (interface
+specification, Configuration packet). The ports, pins, outline and timing
+views keep their names and places in the ECO design.
+
 Views
 -----
 
