@@ -75,6 +75,11 @@ set port_skew_rounds 3
 set spine_skew_target 10.0
 set spine_skew_rounds 3
 
+# closing on the routed top: partition inputs slower than this (ps, at SS) get a stronger driver or a buffer
+set partition_pin_slew 60.0
+set partition_pin_buffer BUFx4f_ASAP7_75t_R
+set partition_pin_buffer_offset 3.0
+
 # routing and fill
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL
