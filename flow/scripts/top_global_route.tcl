@@ -3,15 +3,6 @@ open_stage cts
 
 set block [ord::get_db_block]
 
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $out/global_route_congestion.rpt -verbose
-
-# repair on the routed estimate, then route again what repair and legalisation touched
-estimate_parasitics -global_routing
-global_route -start_incremental
-
 # The partitions' views carry no slew limit on their inputs, and their inner paths were timed with a
 # sharp edge at the pin. A long spine wire from a weak driver gave up to 460 ps there, which the views
 # hide and flat timing shows, so a slow input gets a stronger driver, then a buffer beside the pin.
@@ -44,6 +35,8 @@ proc spine_location {iterm} {
     return [list [expr {[microns $x] + $step}] [microns $y]]
 }
 
+# placement estimates, since buffers cannot go in once the global route's parasitics are read
+estimate_parasitics -placement
 set report [open $out/global_route_partition_pins.txt w]
 puts $report "partition inputs over $partition_pin_slew ps at SS: [llength [slow_pins]] of [llength [input_pins]]"
 
@@ -60,9 +53,11 @@ foreach pin [slow_pins] {
     set target [[ord::get_db] findMaster [dict get $stronger $size]_ASAP7_75t_$flavour]
     if {$target eq "NULL"} continue
     puts $report "driver [$inst getName] $master -> [$target getName] for [get_full_name $pin]"
-    $inst swapMaster $target
+    replace_cell [$inst getName] [$target getName]
     incr resized
 }
+
+estimate_parasitics -placement
 
 # a buffer beside each pin that is still slow, and beside a partition's own output on such a net, since
 # nothing on the spine drives that one; the slews are read before any buffer goes in
@@ -94,6 +89,16 @@ foreach pin $slow {
 puts $report "resized drivers $resized, buffers added $buffered"
 close $report
 puts [exec cat $out/global_route_partition_pins.txt]
+detailed_placement
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/global_route_congestion.rpt -verbose
+
+# repair on the routed estimate, then route again what repair and legalisation touched
+estimate_parasitics -global_routing
+global_route -start_incremental
 
 # slews grow from the estimate to extraction, so the broadcast nets to the four partitions get margin
 repair_design -slew_margin $repair_slew_margin
