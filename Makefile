@@ -22,7 +22,7 @@ part_gds := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_22012
 .PHONY: top top-synth top-floorplan top-scan top-pins top-pdn top-global-place top-place top-stitch top-cts top-route
 .PHONY: top-final
 .PHONY: ci-flow ci-checks check-floorplan clean-flow check-scan check-flat check-targets check-reset check-latency
-.PHONY: signoff signoff-part signoff-top top-sources
+.PHONY: signoff signoff-part signoff-top top-sources check-flat-eco check-targets-eco check-reset-eco check-latency-eco
 
 all: part top
 
@@ -139,6 +139,9 @@ top-route: top-cts
 	    -- openroad -exit flow/scripts/top_global_route.tcl
 	$(stage) pud_top detail_route detail_route.odb $(top_stages) flow/scripts/top_detail_route.tcl \
 	    build/pud_top/global_route.stamp -- openroad -exit flow/scripts/top_detail_route.tcl
+	$(stage) pud_top fix fix.odb $(top_stages) flow/scripts/top_extract.tcl flow/scripts/top_fix.tcl \
+	    flow/scripts/eco_route.tcl build/pud_top/detail_route.stamp \
+	    -- bash -c 'openroad -exit flow/scripts/top_extract.tcl && openroad -exit flow/scripts/top_fix.tcl'
 
 # the partition's layout goes into the top's GDS once it exists; until then the partition stays a black box
 top_cell_gds := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
@@ -151,7 +154,7 @@ top_black_boxes := $(if $(top_part_gds),fakeram7_256x32|fakeregfile_32x46,pud_pa
 top_stream_lefs := $(abspath $(top_lefs))
 
 top-final: top-route
-	$(stage) pud_top final final.odb $(top_stages) flow/scripts/top_final.tcl build/pud_top/detail_route.stamp \
+	$(stage) pud_top final final.odb $(top_stages) flow/scripts/top_final.tcl build/pud_top/fix.stamp \
 	    -- openroad -exit flow/scripts/top_final.tcl
 	$(stage) pud_top gds final.gds flow/scripts/gds.py build/pud_top/final.stamp $(top_stream_lefs) $(top_cell_gds) \
 	    $(top_part_gds) -- $(PYTHON_EXE) flow/scripts/gds.py build/pud_top/final.def \
@@ -177,6 +180,7 @@ clean-flow:
 
 # the late change, on copies of the frozen sources and databases, and the hand-off views
 include flow/eco.mk
+include flow/eco_flow.mk
 include flow/handoff.mk
 
 # own checks of the targets that sign-off does not measure
@@ -209,5 +213,22 @@ signoff-top: top-final signoff-part
 	    { echo "signoff/pud_top.power.toml differs from the routed top's feed points: make top-sources"; exit 1; }
 	signoff run signoff/pud_top.toml --record
 
-signoff: signoff-part signoff-top
-	$(MAKE) -k check-scan check-flat check-targets check-reset check-latency
+# the own checks on the ECO design: its databases, its sign-off runs' extractions and its patched sources
+check-targets-eco:
+	$(PYTHON) scripts/check_targets.py --part-netlist build/pud_part_eco/final.v --top-netlist build/pud_top_eco/final.v \
+	    --part-def build/pud_part_eco/final.def --top-def build/pud_top_eco/final.def \
+	    --flat-top-netlist build/signoff/pud_top_eco/layout/final.v \
+	    --flat-part-netlist build/signoff/pud_part_eco/layout/final.v \
+	    --top-spef-dir build/signoff/pud_top_eco/parasitics --part-spef-dir build/signoff/pud_part_eco/parasitics \
+	    --part-report build/signoff/pud_part_eco/report.json --top-report build/signoff/pud_top_eco/report.json \
+	    --out build/targets/targets_eco
+
+check-reset-eco: eco-src
+	$(PYTHON) scripts/check_xreset.py --source build/eco/src --out build/xcheck/xreset_eco
+
+check-latency-eco: eco-src
+	$(PYTHON) scripts/check_latency.py --source build/eco/src --build build/tb/latency_eco
+
+signoff: signoff-part signoff-top signoff-part-eco signoff-top-eco
+	$(MAKE) -k check-scan check-flat check-targets check-reset check-latency \
+	    check-scan-eco check-flat-eco check-targets-eco check-reset-eco check-latency-eco

@@ -1,5 +1,5 @@
 source flow/scripts/top_open.tcl
-open_stage detail_route
+open_stage fix
 
 set block [ord::get_db_block]
 
