@@ -71,27 +71,28 @@ The bench runs below are those of the ECO's patched testbench
 ===== ============================================================ =========== ================================================================ ===========================================================
 Id    Failing case                                                 Severity    Fix                                                              Covered by
 ===== ============================================================ =========== ================================================================ ===========================================================
-E1    Packets written today do not all carry zero in W3 23:16,       moderate    The interface defines the field for the ECO. Senders write 0     Every frozen case against its frozen LLR file on the ECO
-      which the frozen interface left open (``fullscale`` has                     for the frozen results, and values of 31 and above keep them     design; ``eco_workload_32_65_128`` and
-      0xA5, ``backtoback`` 0x3C). ``workload`` with 0x05 there                    too. The integration notes say so.                               ``eco_workload_129_193_255`` replay ``workload`` bit for bit.
-      changes all 256 LLR words.
-E2    A field that holds one more than the maximum delay removes a   moderate    The field carries the maximum delay D itself, and taps of delay  ``eco_path_p12``: the field at 11 removes the path at +12,
-      path at +12 when the sender writes 12, so 122 of 256 bits                   D < d <= 31 are zeroed. A window of tap 0 alone cannot be        12 and 13 keep it. Model test of the largest delay kept.
-      are wrong.                                                                  programmed.
-E3    At 1 PRB a path spreads over 16 taps on each side, so a limit  moderate    Hardware unchanged, since the limit is asked for in taps. The    ``eco_spread`` (1, 8 and 16 PRBs, limits 1 to 16, a path
-      of 1 cuts its main lobe: the estimate falls to 0.57 of its                  specification and interface say that a limit needs at least      between taps); model test of the margin's cost.
-      size and 2 of 16 bits are wrong.                                            64 / Np taps, and at least 8, beyond the largest path delay.
-E4    Counting the taps removed by the limit as noise changes the    not         The floor stays that of the frozen design. A path beyond the     ``eco_beyond`` (paths at 0 and +12, limit 8) and
-      floor even when only noise lies beyond the limit (124 of 128   accepted    limit becomes interference that the floor leaves out, which the  ``eco_noise_beyond``; model test that every floor and the
-      LLR words in one case).                                                     specification states.                                            noise equal the frozen values.
-E5    A compare on the low bits of the field turns 0x41 into a       minor       The partition folds the field to 5 bits at capture (0 when bits  ``eco_workload_*`` (fields 0x20, 0x41, 0x80, 0x81, 0xC1,
-      limit of 1 and zeroes 31 taps.                                              23:21 are set), 10 flops in all.                                 0xFF) against ``workload.llr``; ``eco_limit1_*`` and
-                                                                                                                                                   ``eco_limit31_*``.
-E6    The plan gave the new registers no reset value and left the    minor       Both copies reset to 0 (no limit). The ECO script stitches the   Bench run ``reset_min`` and the reset step of ``+test=eco``;
-      scan chains that hold them undescribed.                                     new flops into a chain and rewrites the chain lists.             scan shift of the ECO databases at both levels.
-E7    The plan did not say where the model, the cases and the        minor       RTL, model and bench changes are patches in ``eco/`` that make   ``make eco-src`` and the ECO's bench in CI; the frozen bench
-      documents of the change go.                                                 applies to a copy. The documents describe the change in          unchanged.
-                                                                                  sections of their own.
+E1    Packets written today do not all carry zero in W3 23:16,     moderate    The interface defines the field for the ECO. Senders write 0 for Every frozen case against its frozen LLR file on the ECO
+      which the frozen interface left open (``fullscale`` has                  the frozen results, and values of 31 and above keep them too.    design; ``eco_workload_32_65_128`` and
+      0xA5, ``backtoback`` 0x3C). ``workload`` with 0x05 there                 The integration notes say so.                                    ``eco_workload_129_193_255`` replay ``workload`` bit for
+      changes all 256 LLR words.                                                                                                                bit.
+E2    A field that holds one more than the maximum delay removes a moderate    The field carries the maximum delay D itself, and taps of delay  ``eco_path_p12``: the field at 11 removes the path at +12,
+      path at +12 when the sender writes 12, so 122 of 256 bits                D < d <= 31 are zeroed. A window of tap 0 alone cannot be        12 and 13 keep it. Model test of the largest delay kept.
+      are wrong.                                                               programmed.
+E3    At 1 PRB a path spreads over 16 taps on each side, so a      moderate    Hardware unchanged, since the limit is asked for in taps. The    ``eco_spread`` (1, 8 and 16 PRBs, limits 1 to 16, a path
+      limit of 1 cuts its main lobe: the estimate falls to 0.57 of             specification and interface say that a limit needs at least 64 / between taps); model test of the margin's cost.
+      its size and 2 of 16 bits are wrong.                                     Np taps, and at least 8, beyond the largest path delay.
+E4    Counting the taps removed by the limit as noise changes the  not         The floor stays that of the frozen design. A path beyond the     ``eco_beyond`` (paths at 0 and +12, limit 8) and
+      floor even when only noise lies beyond the limit (124 of 128 accepted    limit becomes interference that the floor leaves out, which the  ``eco_noise_beyond``; model test that every floor and the
+      LLR words in one case).                                                  specification states.                                            noise equal the frozen values.
+E5    A compare on the low bits of the field turns 0x41 into a     minor       The partition folds the field to 5 bits at capture (0 when bits  ``eco_workload_*`` (fields 0x20, 0x41, 0x80, 0x81, 0xC1,
+      limit of 1 and zeroes 31 taps.                                           23:21 are set), 10 flops in all.                                 0xFF) against ``workload.llr``; ``eco_limit1_*`` and
+                                                                                                                                                ``eco_limit31_*``.
+E6    The plan gave the new registers no reset value and left the  minor       Both copies reset to 0 (no limit). The ECO script stitches the   Bench run ``reset_min`` and the reset step of
+      scan chains that hold them undescribed.                                  new flops into a chain and rewrites the chain lists.             ``+test=eco``; scan shift of the ECO databases at both
+                                                                                                                                                levels.
+E7    The plan did not say where the model, the cases and the      minor       RTL, model and bench changes are patches in ``eco/`` that make   ``make eco-src`` and the ECO's bench in CI; the frozen
+      documents of the change go.                                              applies to a copy. The documents describe the change in sections bench unchanged.
+                                                                               of their own.
 ===== ============================================================ =========== ================================================================ ===========================================================
 
 The review found the choice of precursors sound: a tap of negative delay

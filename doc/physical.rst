@@ -232,9 +232,14 @@ spine axis: one between the rows and one in each row between its two
 partitions' clock pins. The partitions' views give the insertion delay inside
 the partition, and delay buffers go into the trunk or the register root
 until the partition pins plus that insertion lie within 10 ps of the mean
-arrival at the spine's registers. Registers on port paths that arrive more
-than 30 ps before the mean get a delay buffer on a leaf of their own, since
-sign-off holds port registers within 50 ps of the mean.
+arrival at the spine's registers. Registers on top port paths that arrive
+more than 12 ps before the mean get a delay buffer on a leaf of their own,
+since sign-off holds port registers within 50 ps of the mean. The spine
+registers that talk to a partition are then held to that partition's
+registers, whose arrival is the partition pin's arrival plus the insertion
+of its view: one more than 10 ps early gets a delay buffer of its own, in
+up to three rounds. In the flat tree of run 010 they lie at most 31.6 ps
+from the mean at SS, against 54.5 ps in run 008.
 
 Routing and hand-off views
 --------------------------
@@ -420,28 +425,37 @@ Every OpenROAD run uses four threads.
 Results
 -------
 
-The figures below come from the routed and extracted databases of run 007
-(partition) and run 008 (top), as ``signoff`` and ``make check-flat``
-measured them. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at
-SS and FF with 8 ps. The macros have typical views only, so paths through
-them and the IR drop are estimates.
+The figures below come from the routed and extracted databases of run 009
+(partition), runs 010 and 011 (top) and run 012 (the partition with the
+late change), as ``signoff`` and ``make check-flat`` measured them. Setup
+is at SS with 5% OCV and 30 ps uncertainty, hold at SS and FF with 8 ps.
+The macros have typical views only, so paths through them and the IR drop
+are estimates.
 
-=============================== ================ ================
-Figure                          ``pud_part``     ``pud_top``
-=============================== ================ ================
-cells from synthesis            41,422           23,816
-cells after routing             44,477           29,246
-die                             97.524 x         219.672 x
-                                146.340 um       311.580 um
-utilization at the floorplan    53.0%            59.9% of the spine rows
-SLVT share after routing        7.4%             8.9%
-worst setup slack, alone        +6.4 ps          +12.5 ps
-worst hold slack, alone         +4.4 ps (FF)     +3.4 ps (FF)
-static IR drop, worst rail      0.398%           1.114% at the bumps
-power at TT                     29.4 mW          124.4 mW with the partitions
-flat setup at SS, both levels   +1.4 ps          (same design)
-flat hold at FF, both levels    +3.4 ps          (same design)
-=============================== ================ ================
+=============================== ================ ================ ================
+Figure                          ``pud_part``     ``pud_part_eco`` ``pud_top``
+=============================== ================ ================ ================
+run                             009              012              011 (010)
+cells from synthesis            41,048           41,073           23,837
+cells after routing             48,846           48,935           31,429
+utilization at the floorplan    52.9%            52.9%            59.9% of the
+                                                                  spine rows
+SLVT share after routing        7.6%             7.6%             7.8%
+worst setup slack, alone        +15.2 ps         +15.2 ps         +1.2 ps
+                                                                  (+8.0 ps)
+worst hold slack, alone         +19.3 ps (FF)    +19.6 ps (FF)    +18.3 ps (FF)
+port skew, sign-off             18.1 ps          17.9 ps          21.4 ps (010)
+static IR drop, worst rail      0.398%           0.398%           1.120% at the
+                                                                  bumps (010)
+power at TT                     29.6 mW          29.6 mW          125.6 mW with
+                                                                  the partitions
+sign-off verdict                PASS             PASS             FAIL, 8 slews
+                                                                  (010: PASS)
+=============================== ================ ================ ================
+
+Flat timing of both levels gives -2.3 ps of setup at SS and +12.6 ps of hold
+at FF with the top of run 011, and -15.3 ps and +18.1 ps with the top of
+run 010. Flat timing of the ECO design has not been run on run 012.
 
 The cell counts exceed the first estimates (26,000 and 15,000) by about 60%,
 which is why the partition outline is larger than the first estimate of

@@ -1,5 +1,5 @@
 Run 009: partition on the frozen outline, with register arrays mapped ahead of synthesis
-=======================================================================================
+========================================================================================
 
 The partition was rebuilt from synthesis with the flow of commit 04b3476
 on the RTL frozen at cef13a9. Three changes reach it:

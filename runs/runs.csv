@@ -10,3 +10,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 008,0abe01b,pud_top,final,12.5,0.0,3.4,0,0,67302.6,29246,scan segment after the partitions; bump-fed IR drop 1.114%; sign-off passes but for levels (partition open); flat timing passes
 009,04b3476,pud_part,final,15.2,0.0,19.3,0,0,13749.6,48846,frozen outline; register arrays mapped ahead of synth; 15/25 ps repair margins; SIGNOFF PASS
 010,04b3476,pud_top,final,8.0,0.0,18.1,0,0,67285.9,31287,spine registers balanced to the partitions (flat skew 31.6 ps worst); SIGNOFF PASS; flat func SS -15.3 ps at slow partition inputs
+011,106ce37,pud_top,final,1.2,0.0,18.3,0,0,67285.9,31429,slow partition inputs buffered before global route; sign-off FAIL electrical (8 slews up to 0.344 ns); flat func SS -2.3 ps
+012,b08c391,pud_part_eco,final,15.2,0.0,19.6,0,0,13749.6,48935,late change as an ECO on run 009: 123 cells added 34 removed; SIGNOFF PASS

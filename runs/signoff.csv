@@ -12,16 +12,29 @@ pud_part,setup_slack_ns,0.015154
 pud_part,synth_cells,41048
 pud_part,timed_endpoints,20134
 pud_part,wire_length_um,195560
+pud_part_eco,bench_alloc_cycles,8993
+pud_part_eco,cell_area_um2,6541.97
+pud_part_eco,core_area_um2,13749.6
+pud_part_eco,die_area_um2,14271.7
+pud_part_eco,excepted_endpoints,0
+pud_part_eco,exceptions,1
+pud_part_eco,hold_slack_ns,0.019645
+pud_part_eco,period_ns,1
+pud_part_eco,power_mw,29.6286
+pud_part_eco,setup_slack_ns,0.015196
+pud_part_eco,synth_cells,41073
+pud_part_eco,timed_endpoints,20174
+pud_part_eco,wire_length_um,196242
 pud_top,bench_alloc_cycles,8993
-pud_top,cell_area_um2,3889.91
-pud_top,core_area_um2,67302.6
-pud_top,die_area_um2,68445.4
+pud_top,cell_area_um2,4061.38
+pud_top,core_area_um2,67285.9
+pud_top,die_area_um2,68428.6
 pud_top,excepted_endpoints,0
 pud_top,exceptions,1
-pud_top,hold_slack_ns,0.003356
+pud_top,hold_slack_ns,0.018334
 pud_top,period_ns,1
-pud_top,power_mw,124.352
-pud_top,setup_slack_ns,0.012462
-pud_top,synth_cells,23816
-pud_top,timed_endpoints,14302
-pud_top,wire_length_um,160963
+pud_top,power_mw,125.647
+pud_top,setup_slack_ns,0.001207
+pud_top,synth_cells,23837
+pud_top,timed_endpoints,14282
+pud_top,wire_length_um,174095

@@ -53,7 +53,7 @@ start = "build/pud_part/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # the patch copies 81 cells (10 scan flops and 71 gates) and buffers its 62 endpoints (10 new and 32
-# rewired register inputs, 20 scan inputs beside new flops) for hold; repair leaves frozen cells alone
+# rewired register inputs, 20 scan inputs beside new flops) for hold, while repair leaves frozen cells alone
 [[goal]]
 figure = "cells_added"
 max = 150
@@ -72,7 +72,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 75 frozen nets change pins, and the router moves some neighbours and clock wires around them
+# 75 frozen nets change pins, and every signal net of the frozen cells within 1 um of a new cell is
+# routed again too, because the first route on this partition stopped on a pin that had lost its access
+# (DRT-1231); that took the wires of 1,365 cells and 1,697 nets, and the router moves some others
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 2500

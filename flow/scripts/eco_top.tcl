@@ -93,8 +93,8 @@ dict for {check figures} $slacks {
     }
 }
 
-# a repair round only where the patched views call for one, with every frozen cell held in place; it
-# mends only what misses, so frozen paths inside the flow's margins stay as they are
+# a repair round only where the patched views call for one, with every frozen cell held in place. It
+# mends only what misses, so frozen paths inside the flow's margins stay as they are.
 if {[llength $short]} {
     note "repair for [join $short {, }]"
     set frozen_pins {}
