@@ -200,9 +200,12 @@ check-reset:
 check-latency:
 	$(PYTHON) scripts/check_latency.py
 
+# cores for each sign-off run, so that runs side by side do not oversubscribe the machine
+SIGNOFF_JOBS ?= 4
+
 # whole sign-off: every level rebuilt to GDS, the command at each level, then the own checks (run with make -k)
 signoff-part: part-views
-	signoff run signoff/pud_part.toml --record
+	signoff run -j $(SIGNOFF_JOBS) signoff/pud_part.toml --record
 
 # the bump feed points follow the routed top's straps, and sign-off reads the committed copy
 top-sources: top-final
@@ -211,7 +214,7 @@ top-sources: top-final
 signoff-top: top-final signoff-part
 	cmp -s build/pud_top/power_sources.toml signoff/pud_top.power.toml || \
 	    { echo "signoff/pud_top.power.toml differs from the routed top's feed points: make top-sources"; exit 1; }
-	signoff run signoff/pud_top.toml --record
+	signoff run -j $(SIGNOFF_JOBS) signoff/pud_top.toml --record
 
 # the own checks on the ECO design: its databases, its sign-off runs' extractions and its patched sources
 check-targets-eco:
@@ -229,6 +232,11 @@ check-reset-eco: eco-src
 check-latency-eco: eco-src
 	$(PYTHON) scripts/check_latency.py --source build/eco/src --build build/tb/latency_eco
 
-signoff: signoff-part signoff-top signoff-part-eco signoff-top-eco
-	$(MAKE) -k check-scan check-flat check-targets check-reset check-latency \
-	    check-scan-eco check-flat-eco check-targets-eco check-reset-eco check-latency-eco
+# the sign-off runs and the own checks that need no sign-off output go side by side (make -j), then the checks
+# that read the sign-off runs' extractions; every check runs whatever the verdicts, and the target fails if any did
+signoff:
+	$(MAKE) -k signoff-part signoff-top signoff-part-eco signoff-top-eco check-scan check-scan-eco \
+	    check-reset check-latency check-reset-eco check-latency-eco; runs=$$?; \
+	$(MAKE) -k check-flat check-targets check-flat-eco check-targets-eco; checks=$$?; \
+	echo "make signoff: sign-off runs and first checks exit $$runs, flat and targets checks exit $$checks"; \
+	test $$runs = 0 -a $$checks = 0

@@ -59,12 +59,12 @@ top-eco: part-eco-views top-final
 
 # sign-off of both levels on the patched databases, and the scan shift through the patched chains
 signoff-part-eco: part-eco-views
-	signoff run signoff/pud_part_eco.toml --record
+	signoff run -j $(SIGNOFF_JOBS) signoff/pud_part_eco.toml --record
 
 signoff-top-eco: top-eco signoff-part-eco
 	cmp -s build/pud_top_eco/power_sources.toml signoff/pud_top.power.toml || \
 	    { echo "signoff/pud_top.power.toml differs from the patched top's feed points"; exit 1; }
-	signoff run signoff/pud_top_eco.toml --record
+	signoff run -j $(SIGNOFF_JOBS) signoff/pud_top_eco.toml --record
 
 check-scan-eco: part-eco-final top-eco
 	$(PYTHON) scripts/check_scan.py --level pud_part --netlist build/pud_part_eco/final.v \
