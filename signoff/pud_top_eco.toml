@@ -38,10 +38,10 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement"
 
 # the change lies inside the partition, so the top keeps its netlist, placement and wiring. The start is
-# the frozen top's routed database before fill, because without a repair round the patched top's final
-# database is the frozen one unchanged, and sign-off does not compare a layout with itself.
+# the frozen top's database after its closing stage and before fill, because without a repair round the
+# patched top's final database is the frozen one unchanged, and sign-off does not compare a layout with itself.
 [frozen]
-start = "build/pud_top/detail_route.odb"
+start = "build/pud_top/fix.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # the patch keeps the partition's abstract, and the top's slack at both corners on the patched views,
