@@ -12,3 +12,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,04b3476,pud_top,final,8.0,0.0,18.1,0,0,67285.9,31287,spine registers balanced to the partitions (flat skew 31.6 ps worst); SIGNOFF PASS; flat func SS -15.3 ps at slow partition inputs
 011,106ce37,pud_top,final,1.2,0.0,18.3,0,0,67285.9,31429,slow partition inputs buffered before global route; sign-off FAIL electrical (8 slews up to 0.344 ns); flat func SS -2.3 ps
 012,b08c391,pud_part_eco,final,15.2,0.0,19.6,0,0,13749.6,48935,late change as an ECO on run 009: 123 cells added 34 removed; SIGNOFF PASS
+013,12462c3,pud_top,final,7.9,0.0,23.7,0,0,67285.9,31531,closing stage on the extracted routing (7 slew buffers 15 resized 95 hold); every check passes (verdict FAIL on a stale pending row); flat func SS +3.4 ps hold +16.0 ps

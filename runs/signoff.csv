@@ -26,15 +26,15 @@ pud_part_eco,synth_cells,41073
 pud_part_eco,timed_endpoints,20174
 pud_part_eco,wire_length_um,196242
 pud_top,bench_alloc_cycles,8993
-pud_top,cell_area_um2,4061.38
+pud_top,cell_area_um2,4068.87
 pud_top,core_area_um2,67285.9
 pud_top,die_area_um2,68428.6
 pud_top,excepted_endpoints,0
 pud_top,exceptions,1
-pud_top,hold_slack_ns,0.018334
+pud_top,hold_slack_ns,0.023683
 pud_top,period_ns,1
-pud_top,power_mw,125.647
-pud_top,setup_slack_ns,0.001207
+pud_top,power_mw,125.651
+pud_top,setup_slack_ns,0.007895
 pud_top,synth_cells,23837
 pud_top,timed_endpoints,14282
-pud_top,wire_length_um,174095
+pud_top,wire_length_um,174383
