@@ -143,11 +143,12 @@ top-route: top-cts
 	    flow/scripts/eco_route.tcl build/pud_top/detail_route.stamp \
 	    -- bash -c 'openroad -exit flow/scripts/top_extract.tcl && openroad -exit flow/scripts/top_fix.tcl'
 
-# the partition's layout goes into the top's GDS once it exists; until then the partition stays a black box
+# the partition's layout goes into the top's GDS. It is named outright, because a wildcard is read when make
+# starts, and in a clean build the partition's GDS does not exist yet then.
 top_cell_gds := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
     asap7sc7p5t_28_SL_220121a.gds)
-top_part_gds := $(wildcard build/pud_part/final.gds)
-top_black_boxes := $(if $(top_part_gds),fakeram7_256x32|fakeregfile_32x46,pud_part)
+top_part_gds := build/pud_part/final.gds
+top_black_boxes := fakeram7_256x32|fakeregfile_32x46
 
 # KLayout finds relative LEF paths from the DEF's folder, and without the partition's LEF it mirrors the east
 # partitions about the wrong edge, so the stream gets absolute paths
