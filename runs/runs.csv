@@ -13,3 +13,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,106ce37,pud_top,final,1.2,0.0,18.3,0,0,67285.9,31429,slow partition inputs buffered before global route; sign-off FAIL electrical (8 slews up to 0.344 ns); flat func SS -2.3 ps
 012,b08c391,pud_part_eco,final,15.2,0.0,19.6,0,0,13749.6,48935,late change as an ECO on run 009: 123 cells added 34 removed; SIGNOFF PASS
 013,12462c3,pud_top,final,7.9,0.0,23.7,0,0,67285.9,31531,closing stage on the extracted routing (7 slew buffers 15 resized 95 hold); every check passes (verdict FAIL on a stale pending row); flat func SS +3.4 ps hold +16.0 ps
+014,53d99e1,pud_part_eco,final,15.2,0.0,19.6,0,0,13749.6,48935,late change rebuilt on run 009 (same database as run 012); SIGNOFF PASS
+014,53d99e1,pud_top_eco,final,7.9,0.0,23.7,0,0,67285.9,31531,frozen top of run 013 on the patched views; no repair round; SIGNOFF PASS; flat func SS +3.2 ps hold +15.9 ps; targets 9 of 9
+015,ca1c0b6,pud_top,signoff,7.9,0.0,23.7,0,0,-,-,make signoff from a clean checkout: partitions PASS; pud_top FAIL drc and lvs because its GDS was streamed without the partition (Makefile wildcard read at start); stopped

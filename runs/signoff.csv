@@ -38,3 +38,16 @@ pud_top,setup_slack_ns,0.007895
 pud_top,synth_cells,23837
 pud_top,timed_endpoints,14282
 pud_top,wire_length_um,174383
+pud_top_eco,bench_alloc_cycles,8993
+pud_top_eco,cell_area_um2,4068.87
+pud_top_eco,core_area_um2,67285.9
+pud_top_eco,die_area_um2,68428.6
+pud_top_eco,excepted_endpoints,0
+pud_top_eco,exceptions,1
+pud_top_eco,hold_slack_ns,0.023683
+pud_top_eco,period_ns,1
+pud_top_eco,power_mw,125.733
+pud_top_eco,setup_slack_ns,0.007895
+pud_top_eco,synth_cells,23837
+pud_top_eco,timed_endpoints,14282
+pud_top_eco,wire_length_um,174383
