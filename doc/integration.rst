@@ -6,8 +6,9 @@ which the SoC places twice, one instance for each 100 MHz carrier. Each
 instance has its own clock pin ``clk`` (1.0 GHz), reset, scan and stream
 ports, and the two instances share only the supplies. Inside, the
 top's logic stands in a north-south spine between four copies of the
-partition ``pud_part`` (physical design document, Top floorplan). The block
-is not signed off yet, and its open items stand in ``signoff/pending``.
+partition ``pud_part`` (physical design document, Top floorplan). Release
+1.0 of the block, frozen and with the late change, is signed off at both
+levels in run 016.
 
 Every figure that a run measured is given once, in the table under Measured
 figures, with its run. The other values below are set by the design.
@@ -21,10 +22,11 @@ block placed R0.
 ============================== =============================================
 Item                           Value
 ============================== =============================================
-outline                        219.672 um by 311.580 um (68,445.40 um2)
+outline                        219.618 um by 311.580 um (68,428.58 um2)
 signal pins                    90, all on the south edge
 pin layers                     M5 and M7 in turn, ``clk`` on M5
-pin pitch                      0.5 um
+pin pitch                      0.5 um, each pin on its nearest track
+                               (0.452 to 0.548 um apart)
 pin size                       0.024 um (M5) or 0.032 um (M7) wide, 0.4 um deep
 supply pins                    M9 straps (see Power)
 layers blocked over the block  M1 to M9
@@ -39,21 +41,21 @@ The ``dm_`` and ``llr_`` buses sit at the foot of the spine in the order of
 the interface specification (Pin order on the south edge), ``dm_`` west of
 the clock pin and ``llr_`` east of it, with the scan pins outside them.
 Counting from ``clk``, every second pin is on M7. The positions are pin
-centres from the west edge in the abstract of run 008.
+centres from the west edge in the abstract of run 016.
 
 ============================================== =========================================== ===== ===================
 Group                                          Pins, west to east                          Count x (um)
 ============================================== =========================================== ===== ===================
-``scan_in``                                    ``scan_in[7]`` to ``scan_in[0]``            8     87.852 to 91.344
-``dm_data``                                    ``dm_data[31]`` to ``dm_data[0]``           32    91.836 to 107.344
+``scan_in``                                    ``scan_in[7]`` to ``scan_in[0]``            8     87.804 to 91.280
+``dm_data``                                    ``dm_data[31]`` to ``dm_data[0]``           32    91.788 to 107.280
 demapper control                               ``dm_last``, ``dm_valid``, ``dm_ready``,    4     107.820 to 109.328
                                                ``dm_error``
-clock                                          ``clk``, on the spine axis                  1     109.836
-reset and decoder control                      ``rst_n``, ``llr_ready``, ``llr_valid``,    4     110.352 to 111.852
+clock                                          ``clk``, on the spine axis                  1     109.788
+reset and decoder control                      ``rst_n``, ``llr_ready``, ``llr_valid``,    4     110.288 to 111.804
                                                ``llr_last``
-``llr_data``                                   ``llr_data[0]`` to ``llr_data[31]``         32    112.336 to 127.836
+``llr_data``                                   ``llr_data[0]`` to ``llr_data[31]``         32    112.336 to 127.788
 ``scan_en``                                    ``scan_en``                                 1     128.336
-``scan_out``                                   ``scan_out[0]`` to ``scan_out[7]``          8     128.844 to 132.368
+``scan_out``                                   ``scan_out[0]`` to ``scan_out[7]``          8     128.796 to 132.304
 ============================================== =========================================== ===== ===================
 
 Port budgets
@@ -98,10 +100,9 @@ tree must bring ``clk`` to the block's pin earlier than to the neighbouring
 registers by the block's insertion delay. The timing views give the
 insertion at each corner as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``. Sign-off holds every register on a
-port path within 5% of the period (50 ps) of the mean arrival. Inside the
-block, flat timing finds the spine's registers on partition port paths
-outside that rule in two placements. Those paths end inside the block and do
-not reach its pins.
+port path within 5% of the period (50 ps) of the mean arrival, and flat
+timing holds the spine's registers on partition port paths to the same rule
+in all four placements.
 
 Reset
 -----
@@ -166,7 +167,7 @@ macro power, estimated         2.0 mW per 256x32 SRAM (16 in a block), 1.5 mW
 ============================== ================================================
 
 Each bump lands on the nearest M9 strap of its net. In the routed top of
-run 008 the bumps lie at the positions below, pad centres in block
+run 016 the bumps lie at the positions below, pad centres in block
 coordinates, which ``signoff/pud_top.power.toml`` lists point by point.
 
 ====== ============================================= ===========================
@@ -207,10 +208,10 @@ outline and pins unchanged. The views are built, not committed.
 ============================== ================================ ====================================
 Set                            Databases                        Run
 ============================== ================================ ====================================
-``build/handoff/frozen/``      ``build/pud_part/``,             partition run 007, top run 008
-                               ``build/pud_top/``
-``build/handoff/eco/``         ``build/pud_part_eco/``,         written by the ECO flow
-                               ``build/pud_top_eco/``
+``build/handoff/frozen/``      ``build/pud_part/``,             databases of run 015, views of
+                               ``build/pud_top/``               run 016
+``build/handoff/eco/``         ``build/pud_part_eco/``,         databases of run 015, views of
+                               ``build/pud_top_eco/``           run 016
 ============================== ================================ ====================================
 
 Each set holds the files below for ``pud_part`` and for ``pud_top``, with
@@ -260,29 +261,36 @@ timing views between a port and ``clk`` pass through no macro.
 Measured figures
 ----------------
 
-Flat timing is ``make check-flat`` on the top of run 008 with the partition
-of run 007. Sign-off figures are those of each level's own run.
+Flat timing is ``make check-flat`` and ``make check-flat-eco``, and the
+spine register skew comes from the targets script, in run 016. Sign-off
+figures are those of each level's own sign-off run in run 016.
 
-================================================= ====================================== ===========
-Figure                                            Value                                  Run
-================================================= ====================================== ===========
-mean clock arrival at the registers, flat, SS     408.4 ps after the ``clk`` pin         008
-port register skew about the mean, ``pud_top``    34.1 ps (sign-off, limit 50 ps)        008
-port register skew about the mean, ``pud_part``   18.0 ps (sign-off, limit 50 ps)        007
-spine register skew, flat, SS                     ``u_part0`` 45.6, ``u_part1`` 54.5,    008
-                                                  ``u_part2`` 48.1, ``u_part3`` 56.3 ps
-spine register skew, flat, FF                     at most 37.6 ps                        008
-setup slack at SS, ``pud_top`` alone              +12.5 ps                               008
-hold slack at FF, ``pud_top`` alone               +3.4 ps                                008
-flat setup slack at SS, functional mode           +1.4 ps                                008
-flat hold slack at FF, functional mode            +3.4 ps                                008
-flat setup slack at SS, shift mode                +2,900.8 ps                            008
-flat hold slack at FF, shift mode                 +3.4 ps                                008
-scan chain length, ``pud_top``                    2,864 to 2,868 flops                   008
-scan chain length, ``pud_part``                   608 or 609 flops                       007
-static IR drop, ``pud_part``                      0.398% (VSS), 0.371% (VDD)             007
-static IR drop at the bumps, ``pud_top``          1.114% (VSS), 1.104% (VDD)             008
-power at TT, ``pud_part``                         29.4 mW                                007
-power at TT, ``pud_top`` with four partitions     124.4 mW                               008
-bumps                                             35 for each rail, 5 columns by 7 rows  008
-================================================= ====================================== ===========
+================================================= ======================= ======================= =====
+Figure                                            Frozen                  ECO                     Run
+================================================= ======================= ======================= =====
+mean clock arrival at the registers, flat, SS     405.9 ps after the      406.0 ps                016
+                                                  ``clk`` pin
+port register skew about the mean, ``pud_top``    19.9 ps (limit 50 ps)   19.9 ps                 016
+port register skew about the mean, ``pud_part``   18.1 ps (limit 50 ps)   17.9 ps                 016
+spine register skew, flat, SS                     ``u_part0`` 33.5,       33.4, 19.7, 33.5,       016
+                                                  ``u_part1`` 19.8,       19.7 ps
+                                                  ``u_part2`` 33.6,
+                                                  ``u_part3`` 19.8 ps
+spine register skew, flat, FF                     at most 20.4 ps         at most 20.4 ps         016
+setup slack at SS, ``pud_top`` alone              +7.9 ps                 +7.9 ps                 016
+hold slack at FF, ``pud_top`` alone               +23.7 ps                +23.7 ps                016
+flat setup slack at SS, functional mode           +3.4 ps                 +3.2 ps                 016
+flat hold slack at FF, functional mode            +16.0 ps                +15.9 ps                016
+flat setup slack at SS, shift mode                +2,287.8 ps             +2,289.4 ps             016
+flat hold slack at FF, shift mode                 +16.0 ps                +15.9 ps                016
+scan chain length, ``pud_top``                    2,860 to 2,864 flops    2,860 to 2,903 flops    016
+scan chain length, ``pud_part``                   607 or 608 flops        607 to 618 flops        016
+static IR drop, ``pud_part``                      0.398% (VSS),           0.398% (VSS),           016
+                                                  0.371% (VDD)            0.371% (VDD)
+static IR drop at the bumps, ``pud_top``          1.121% (VSS),           1.121% (VSS),           016
+                                                  1.112% (VDD)            1.113% (VDD)
+power at TT, ``pud_part``                         29.6 mW                 29.6 mW                 016
+power at TT, ``pud_top`` with four partitions     125.7 mW                125.7 mW                016
+bumps                                             35 for each rail, 5     unchanged               016
+                                                  columns by 7 rows
+================================================= ======================= ======================= =====

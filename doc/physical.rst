@@ -157,12 +157,12 @@ of the spine, so the top's cells stay in the spine. The partitions stand
 against the core edges to the north, west and east.
 
 =============================== ================
-Quantity                        Value
+Quantity                        Run 016
 =============================== ================
-top cells from synthesis        23,757
-outline                         219.510 um by 311.310 um
+top cells from synthesis        23,837
+outline                         219.618 um by 311.580 um
 spine                           22.410 um wide, 18.1 um of rows between the halos
-row channel                     4.074 um
+row channel                     4.188 um
 =============================== ================
 
 The top's pins sit on the south edge in the order of the interface
@@ -238,8 +238,8 @@ since sign-off holds port registers within 50 ps of the mean. The spine
 registers that talk to a partition are then held to that partition's
 registers, whose arrival is the partition pin's arrival plus the insertion
 of its view: one more than 10 ps early gets a delay buffer of its own, in
-up to three rounds. In the flat tree of run 010 they lie at most 31.6 ps
-from the mean at SS, against 54.5 ps in run 008.
+up to three rounds. In the flat tree of run 016 they lie at most 33.6 ps
+from the mean at SS and 20.4 ps at FF, against 54.5 ps at SS in run 008.
 
 Routing and hand-off views
 --------------------------
@@ -250,6 +250,19 @@ M3 to M7 by 20% to 30% to leave room for pin access. After detailed routing,
 the final stage inserts fill, extracts parasitics at each corner, and writes
 the database, DEF, netlist and SPEF, and KLayout streams the GDS from the
 routed DEF.
+
+The top has a closing stage between detailed routing and the final stage
+(``top_extract.tcl`` and ``top_fix.tcl``). It extracts the routed top in a
+session of its own, because extraction drops the router's patches, and then
+repairs slew with a 10% margin, setup with 20 ps of margin and hold in both
+modes on that extraction. Every cell that keeps its master stays locked
+while the new and resized cells are legalized, and only the nets whose pins
+changed lose their wires and are routed again. In runs 013 and 015 it added or
+changed 117 cells and routed 133 nets again, which took the 8 slews of the
+long spine nets into the partition pin buffers under the limit and flat
+setup from -2.3 ps to +3.4 ps. The flow's own extraction reads the worst
+setup path about 16 ps better than flat timing does, so its 20 ps margin
+leaves +3.4 ps in flat timing.
 
 ``make part-views`` writes the partition's hand-off views from its final
 database: the abstract LEF with the pins in the spine's order, the netlist,
@@ -366,13 +379,15 @@ Ports                          Dir    func max   shift max   min      Reason
 ``clk``                        in     none       none        none     The clock, at the middle of the edge.
 ============================== ====== ========== =========== ======== =========================================
 
-In run 008 the top drives ``in_valid``, ``in_kind``, ``in_last`` and ``rst_n``
-of all four partitions from one set of spine registers through one buffer,
-since synthesis merged the four equal registers of the spine. Those nets
-reach both rows, which the 500 ps covers. Flat timing of run 008, with the
-partition of run 007, gives the paths that cross into a partition 469.5 ps
-of setup slack at SS and 8.3 ps of hold slack at FF in functional mode, and
-62.1 ps of hold slack at FF in shift mode.
+Synthesis merges the four equal spine registers of ``in_valid``,
+``in_kind``, ``in_last`` and ``rst_n``, so one register drives those inputs
+of all four partitions over nets that reach both rows. The views carry no
+slew limit on the partition inputs, so the top's global-route stage gives
+every partition input slower than 60 ps at SS a stronger driver, or a
+``BUFx4f`` beside the pin (run 011). Flat timing of run 016 gives the paths
+that cross into a partition 420.5 ps of setup slack at SS and 45.2 ps of
+hold slack at FF in functional mode, and 87.3 ps of hold slack at FF in
+shift mode.
 
 The partition's inputs are driven by a ``BUFx2_ASAP7_75t_R`` and its outputs
 carry 10 fF, the spine wire and a register pin. The driving cell is left out
@@ -402,9 +417,19 @@ Target                            Stages
 ``part-global-place``             timing-driven global placement
 ``part-place``                    port buffers, repair, detailed placement,
                                   setup repair, report and picture
+``part-stitch``                   scan chains stitched by location
+``part-cts``                      clock tree, macro clock leaves, repair
+``part-route``                    global and detailed routing
+``part-final``                    fill, extraction, reports, GDS, picture
 ``part-views``                    abstract LEF, Liberty at SS, TT and FF
-``top-synth`` to ``top-place``    the same for the top, with the partition
-                                  as a hardened block
+``top-synth`` to ``top-final``    the same for the top, with the partition
+                                  as a hardened block, and the closing stage
+                                  between detailed routing and the final
+                                  stage
+``part-eco``, ``top-eco``         the late change on the frozen databases
+``handoff``, ``handoff-eco``      hand-off views of both levels
+``signoff``                       both designs from a clean checkout, the
+                                  four sign-off runs and the own checks
 ``ci-flow``                       the partition through global placement,
                                   its flow checks and the floorplan check
 ================================= ===========================================
@@ -425,37 +450,39 @@ Every OpenROAD run uses four threads.
 Results
 -------
 
-The figures below come from the routed and extracted databases of run 009
-(partition), runs 010 and 011 (top) and run 012 (the partition with the
-late change), as ``signoff`` and ``make check-flat`` measured them. Setup
-is at SS with 5% OCV and 30 ps uncertainty, hold at SS and FF with 8 ps.
-The macros have typical views only, so paths through them and the IR drop
-are estimates.
+The figures below are those of run 016, as ``signoff`` and ``make
+check-flat`` measured them on the databases that run 015 built from a clean
+checkout. Setup is at SS with 5% OCV and 30 ps uncertainty, hold at SS and
+FF with 8 ps. The macros have typical views only, so paths through them,
+the power and the IR drop are estimates.
 
-=============================== ================ ================ ================
-Figure                          ``pud_part``     ``pud_part_eco`` ``pud_top``
-=============================== ================ ================ ================
-run                             009              012              011 (010)
-cells from synthesis            41,048           41,073           23,837
-cells after routing             48,846           48,935           31,429
-utilization at the floorplan    52.9%            52.9%            59.9% of the
-                                                                  spine rows
-SLVT share after routing        7.6%             7.6%             7.8%
-worst setup slack, alone        +15.2 ps         +15.2 ps         +1.2 ps
-                                                                  (+8.0 ps)
-worst hold slack, alone         +19.3 ps (FF)    +19.6 ps (FF)    +18.3 ps (FF)
-port skew, sign-off             18.1 ps          17.9 ps          21.4 ps (010)
-static IR drop, worst rail      0.398%           0.398%           1.120% at the
-                                                                  bumps (010)
-power at TT                     29.6 mW          29.6 mW          125.6 mW with
-                                                                  the partitions
-sign-off verdict                PASS             PASS             FAIL, 8 slews
-                                                                  (010: PASS)
-=============================== ================ ================ ================
+=============================== ============ ============ ============ ============
+Figure                          ``pud_part`` ``pud_part`` ``pud_top``  ``pud_top``
+                                             ECO                       ECO
+=============================== ============ ============ ============ ============
+cells from synthesis            41,048       41,073       23,837       23,837
+cells after routing             48,846       48,935       31,531       31,531
+utilization at the floorplan    52.9%        52.9%        59.9% of the 59.9% of the
+                                                          spine rows   spine rows
+SLVT share after routing        7.6%         7.6%         7.8%         7.8%
+worst setup slack, alone        +15.2 ps     +15.2 ps     +7.9 ps      +7.9 ps
+worst hold slack, alone         +19.3 ps     +19.6 ps     +23.7 ps     +23.7 ps
+port skew, sign-off             18.1 ps      17.9 ps      19.9 ps      19.9 ps
+clock slew at TT                25.1 ps      33.0 ps      35.6 ps      35.6 ps
+worst slew at SS                under limit  under limit  0.290 ns     0.290 ns
+static IR drop, worst rail      0.398%       0.398%       1.121% at    1.121% at
+                                                          the bumps    the bumps
+power at TT                     29.6 mW      29.6 mW      125.7 mW     125.7 mW
+                                                          in all       in all
+sign-off verdict                PASS         PASS         PASS         PASS
+=============================== ============ ============ ============ ============
 
-Flat timing of both levels gives -2.3 ps of setup at SS and +12.6 ps of hold
-at FF with the top of run 011, and -15.3 ps and +18.1 ps with the top of
-run 010. Flat timing of the ECO design has not been run on run 012.
+Flat timing of both levels gives +3.4 ps of setup at SS and +16.0 ps of
+hold at FF in functional mode, and +3.2 ps and +15.9 ps with the late
+change. The worst setup path runs from ``llr_ready`` through two hold
+buffers and the output FIFO's write select. In the flat tree the spine
+registers on partition port paths lie at most 33.6 ps from the mean at SS
+and 20.4 ps at FF.
 
 The cell counts exceed the first estimates (26,000 and 15,000) by about 60%,
 which is why the partition outline is larger than the first estimate of

@@ -174,8 +174,8 @@ testbench on each. A run of the bench on the frozen RTL with the default
 draw catches 29 of 30 mutants (96.7%, two more proved equivalent) and 14 of
 20 control mutants (70%) at the partition, where the bar for control
 mutants is exactly 14. At the top the bench catches 29 of 30 and 17 of 20.
-Line and branch coverage are 99.7% and 99.3% at the top and 99.3% and 99.0%
-at the partition.
+Line and branch coverage are 99.7% and 99.4% at the top and 99.3% and 99.1%
+at the partition in run 016, with the same figures for the late change.
 
 Each survivor of the partition's draw was applied to a copy of the RTL, and
 every bench test was run on it with the ports of the top and of a partition
