@@ -1,5 +1,5 @@
 Run 006: partition rebuilt with its own leaf buffer per macro clock pin
-======================================================================
+=======================================================================
 
 The whole partition was rebuilt from synthesis with the RTL of commit
 cbccd27 (assertions armed by the first reset) and one change to the clock

@@ -1,5 +1,5 @@
 Run 007: partition rebuilt with a denser M5 grid and checks armed after the reset pipeline
-=========================================================================================
+==========================================================================================
 
 The partition was rebuilt from synthesis at commit 90c2fbe. Two changes
 since run 006 reach it. The RTL assertions now arm only on a reset seen
