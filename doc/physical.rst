@@ -190,6 +190,114 @@ which ``make top-sources`` copies from the routed top and ``make signoff-top``
 compares with it. The partition's IR-drop share is 0.6% and the top's 1.4%
 of the supply, since the two drops add.
 
+Power of the logic
+------------------
+
+The power figures are those of sign-off's power check: the final netlist
+with its extracted parasitics at TT, on the activity of the bench's workload
+run at 1.0 GHz. Sign-off adds the specification's estimate of each macro's
+own power (2.0 mW per 256x32 SRAM, 1.5 mW per 32x46 register file, and for
+a partition at the top the partition's own figure) to the internal power of
+the macro's view. The logic's power is the total less the macros'
+(``power_mw - macro_power_mw``). ``scripts/power_report.py`` splits it by
+cell class, by unit and by register bank, and gives the duty of every clock
+gate and the access duty of every macro, from sign-off's
+``power/instances.tsv`` and the workload's pin activity. The load duty of a
+register bank is the mean number of output toggles of its flops per cycle.
+
+In release 1.0 the partition's logic drew 7.50 mW (run 017):
+
+=============================== ======= =========
+Class                           Cells   mW
+=============================== ======= =========
+flops                           4,863   2.72
+clock buffers and inverters     597     1.93
+hold buffers                    6,553   0.31
+repair and port buffers         2,803   0.48
+other gates                     34,026  2.05
+=============================== ======= =========
+
+Three clock gates stood in each partition, for the transform (22.2% of
+cycles open), the threshold unit (33.5%) and the combiner (25.6%). The 601
+flops outside them, in the sequencer, the ramp and the input unit, drew
+0.83 mW and the 98 buffers that clock them 0.86 mW, though their banks load
+in a few percent of cycles (the ramp's rotation 3 to 9%, the sequencer's
+data registers 1 to 11%). Inside the threshold unit's gate, the floors,
+caps, thresholds and first counts (380 flops) load in under 0.1% of cycles,
+and the four pilot energies (152 flops) in 0.5%, while their clock runs in
+33.5%. Every 256x32 SRAM drew 2.69 mW of view internal power whatever its
+traffic, since its clock hung on the free tree, though the banks are
+accessed in 11.3% of cycles and the pilot and delay-profile SRAMs in 22.6%
+and 21.2%. The top's logic drew 7.22 mW (run 016): 2.94 mW in its 3,451
+flops, 2.92 mW in the clock network and 1.35 mW in other cells. Its spine
+registers and the input skid buffer ran on the free clock, and its spine
+nets carried new data every cycle whether or not a word was valid.
+
+Release 1.1 gates these registers. Every new gate is a ``pud_clock_gate``,
+whose enable includes the level's registered reset and whose test enable
+is ``scan_en``. Each enable comes from registers, and each register keeps
+its exact load select at its D input, so no port or near-critical path
+reaches a gate's enable in the same cycle.
+
+===================== =================================== ========== ===================================
+Unit                  Registers behind the gate            Flops      Enable (with the registered reset)
+===================== =================================== ========== ===================================
+``part_seq``          the whole unit                      258        estimating, start or floor request
+``part_ramp``         the whole unit                      229        a tap in any of its four stages
+``part_thr`` engine   floors, caps, thresholds, engine    550        engine busy, a pass or the energy
+                                                                     done, or a pass's first tap
+``part_thr`` taps     tap pipeline, noise sum, window     265        a tap in the pipeline
+``part_thr`` energy   each stream's pilot energy          4 x 38     that stream's energy being added
+each 256x32 SRAM      the macro's clock                   macro      the SRAM's access enable
+``top_route`` spine   each partition's two data stages    8 x 35     a word released, or held in stage 1
+``top_merge`` spine   each partition's second stage       4 x 104    a partial or a floor sum in stage 1
+``top_in``            each skid buffer entry              4 x 40     that entry being written
+``top_llr``           each output FIFO entry              7 x 33     a result, at that write pointer
+``top_llr``           the output word                     32         a stored word or a result
+===================== =================================== ========== ===================================
+
+The flops whose reset or valid must follow every cycle (each unit's valid
+bits, the spine's valid and reset stages) stay on the unit's clock. In the
+output FIFO the enables are a result in the last stage and the write
+pointer, both registers, while the load selects that ``llr_ready`` takes
+part in stay at the entries' inputs, so the paths from ``llr_ready`` keep
+their release 1.0 timing.
+
+Each SRAM's gate sits beside the macro and drives a leaf buffer at its
+clock pin, since an ``ICGx1`` alone would give the pin about 200 ps of
+transition. The clock tree script first hangs the gate on the leaf net that
+the tree builder gave it, measures the delay of the gate and its buffer, and
+then moves the gate to the tree net, among those driven within 40 um of
+the macro, whose arrival is earlier than the registers' mean by that delay.
+Hold at the macro pins is then repaired with the gate in the path. The
+register file keeps its free leaf buffer, because its enables are tied high
+and it already sits behind the transform's gate. The view charges a clock
+edge with the enable low as much as one with it high, so the view power
+that an SRAM gate removes is an upper bound of its saving. It is reported
+apart from the logic's power.
+
+The flow takes two further measures. The tree is built without the
+builder's dummy loads, 255 inverters in release 1.0 that only switch. Hold
+repair gives the scan inputs, whose hold buffers (88% of the partition's)
+switch with the functional data of the flop before them, the margin that
+shift mode needs (12 ps), and every other register input release 1.0's
+25 ps.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for later changes in the metal layers. After
+global placement the flow divides the core into tiles of 12 um, ranks them
+by the number of placed cells and puts one group at the centre of the cells
+of each of the busiest tiles, as many groups as make 1% of the placed cells.
+A group holds two ``DFFHQNx1_ASAP7_75t_L``, two each of ``NAND2x1``,
+``NOR2x1`` and ``INVx1`` and one each of ``AO21x1`` and ``OAI21x1`` (RVT),
+with every input tied low by a ``TIELOx1`` of its own. The gates are held
+against repair with ``dont_touch``. The flops are left free, because a held
+flop stops the tree builder, and their clock pin is tied low, so they are on
+no clock and no scan chain. The spare cells count in every cell figure, and
+in the power at their leakage.
+
 Clocking and scan
 -----------------
 
