@@ -183,6 +183,7 @@ clean-flow:
 include flow/eco.mk
 include flow/eco_flow.mk
 include flow/handoff.mk
+include flow/lp.mk
 
 # own checks of the targets that sign-off does not measure
 check-scan: part-final top-final

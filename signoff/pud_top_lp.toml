@@ -1,0 +1,38 @@
+include = ["signoff/pud_top_lp.limits.toml", "signoff/pud_top.power.toml"]
+design = "lp/pud_top.json"
+
+[files]
+synth = "build/pud_top_lp/synth.v"
+odb = "build/pud_top_lp/final.odb"
+gds = "build/pud_top_lp/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "pud_part"
+lef = "build/pud_part_lp/views/pud_part.lef"
+gds = "build/pud_part_lp/final.gds"
+lib = { slow = "build/pud_part_lp/views/pud_part_SS.lib", typical = "build/pud_part_lp/views/pud_part_TT.lib", fast = "build/pud_part_lp/views/pud_part_FF.lib" }
+report = "build/signoff/pud_part_lp/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pud_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pud_top.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after placement"
