@@ -103,3 +103,42 @@ that a packet that follows an allocation cannot reach the earlier window,
 because the field is latched with ``thr_mult`` at the first pilot of each
 symbol (``eco_backtoback``, limits 4, 0 and 12 with ``llr_ready`` held low
 across each boundary).
+
+Review of release 1.1
+---------------------
+
+The power plan of release 1.1 (physical design document, Power of the logic)
+was reviewed in the same way, across ordinary operation, limits and mode
+changes, and the budgets, by reading the plan, the specification, the RTL and
+the run records of release 1.0. The review of release 1.0 as built added
+the findings F1 to F4. The bench runs below are those of the locked bench
+with the late change's patch, on the release 1.1 RTL.
+
+===== ============================================================ =========== ================================================================ ===========================================================
+Id    Failing case                                                 Severity    Fix                                                              Covered by
+===== ============================================================ =========== ================================================================ ===========================================================
+P1    The output FIFO's entries never load while ``llr_ready``     serious     No new gate's enable depends on a port or a near-critical path   Flat timing and the top's sign-off at SS on release 1.1,
+      stays high, so a gate on them would take ``out_free``, the               in the same cycle. The FIFO's gates open on a result in the      with the ``llr_ready`` path in the run record.
+      worst path, to the gate's earlier clock pin and lose about               last stage at the write pointer, both registers, and the load
+      28 ps of flat setup.                                                     selects stay at the entries' inputs.
+P2    A mutant that holds a new gate open changes no port, and the serious     New tests go into benches of their own. Each reader of an SRAM   Mutants at both levels on the release 1.1 RTL (CI);
+      macro model no longer makes late read data unknown once the              asserts that it takes read data only in the cycle after an       ``tb/unit/run_sram_read.sh``, whose bad inputs fire each
+      clock is gated, so a late reader goes unseen.                            enabled read of that SRAM.                                       assertion and which fails when one is removed.
+P3    An ``ICGx1`` at a 256x32 clock pin gives about 203 ps of     moderate    Each SRAM gate sits beside its macro and drives a leaf buffer,   Gate taps in the tree stage's report, clock slew at TT in
+      transition against the 60 ps clock slew limit, and the                   and taps the tree earlier by the delay of both. The register     the targets script, the electrical check and hold at the
+      register file's two pins exceed its 46 fF limit. A gate on               file gets no gate.                                               macro pins in the partition's sign-off.
+      the register file saves nothing.
+P4    Goals on the total power were met by the SRAM gates alone,   moderate    Goals on the logic's power (``power_mw - macro_power_mw``), 6.4  Goals of ``pud_part_lp`` and ``pud_top_lp``; the SRAM
+      by removing view clock energy that sits on top of the                    and 6.2 mW, and the total no higher than release 1.0's. The      gates' saving apart in the README.
+      specification's macro estimate.                                          SRAM gates' saving is reported apart, as an upper bound.
+F1    The README named a release tag that the repository does not  minor       The README names each release's commit.                          The README.
+      hold.
+F2    Synthesis merged the four partitions' spine registers for    moderate    Those registers are kept per partition at synthesis.             ``scripts/check_spine.py`` on the synthesized top (CI),
+      ``in_valid``, ``in_kind``, ``in_last`` and the reset, and                                                                                 which fails on release 1.0's netlist.
+      release 1.0 buffered the partition inputs afterwards.
+F3    The flat worst path runs from ``llr_ready`` through two hold moderate    Open: see the README.                                            Flat timing of release 1.1.
+      buffers to a buffer with 49 loads, and the flow's own
+      extraction reads it 11 to 16 ps better than sign-off.
+F4    Neither level has spare cells, so no later change can be     moderate    Both levels carry spare gates and flops, 1% of the placed cells, Spare cell lists of both levels' flows; cell and power
+      made in the metal layers alone.                                          at the busiest tiles, inputs tied.                               figures of release 1.1.
+===== ============================================================ =========== ================================================================ ===========================================================

@@ -176,7 +176,7 @@ check-power-lp:
 	    --netlist build/pud_part_lp/final.v --out build/power/pud_part_lp
 	$(PYTHON) scripts/power_report.py --name pud_top_lp --signoff build/signoff/pud_top_lp \
 	    --netlist build/pud_top_lp/final.v --part-report build/signoff/pud_part_lp/report.json \
-	    --out build/power/pud_top_lp
+	    --part-lef build/pud_part_lp/views/pud_part.lef --out build/power/pud_top_lp
 
 # release 1.1 from an empty build folder: both levels to GDS, sign-off of each, then the own checks
 signoff-lp:

@@ -7,8 +7,10 @@ proc block_views {corner} {
 }
 set block_libs [block_views $corner]
 
-# the die keeps release 1.0's outline, so the spine keeps its width whatever the top's cell area
+# the die keeps release 1.0's outline: the spine keeps its width, and the clock gates of release 1.1 raise
+# its utilization from 59.9% to about 60.4%
 set spine_width_min 22.410
+set spine_utilization 0.61
 
 # spare cells, as in the partition, in the spine
 set spare_group {

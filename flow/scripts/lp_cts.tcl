@@ -86,8 +86,8 @@ dict for {inst pins} $detached {
 
 # each gated macro gets its gate and a leaf buffer beside its clock pins, first on the leaf net that the
 # builder gave the gate
+# the timing graph must be up to date before a clock arrival is read off it
 proc pin_arrival {pin corner} {
-    sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
     return [sta::time_sta_ui [dict get $times clk $corner]]
 }
@@ -115,20 +115,31 @@ dict for {gate pins} $gated {
     incr index
 }
 
-# the gate and its buffer delay the macro's clock, so each gate moves to the tree net whose arrival is
-# earlier than the registers' mean by that delay, among the nets driven within reach of the macro
+# the gate and its buffer delay the macro's clock, so each gate moves to the net of the free tree whose
+# arrival is earlier than the registers' mean by that delay, each um to its driver counting as half a ps
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+sta::worst_slack_cmd max
 set mean [mean_clock_arrival clk SS]
+# candidates are the nets of the free tree, from the clock port through buffers alone, less the new leaves
 set tree_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [[$driver getInst] getLocation] x y
-    lappend tree_nets [list $net $x $y [pin_arrival [[$driver getInst] getName]/Y SS]]
+set pending [list [[$block findBTerm $clock_port] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match clkbuf_gated_macro_* [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend pending $output
+        lassign [$inst getLocation] x y
+        lappend tree_nets [list $output $x $y [$inst getName]/Y]
+    }
 }
 set report [open $out/cts_gated_macros.txt w]
+set taps {}
+set wire_cost 0.5
 dict for {gate entry} $gated_buffers {
     lassign $entry macro macro_pin pin_x pin_y
     set gate_name [$gate getName]
@@ -137,22 +148,28 @@ dict for {gate entry} $gated_buffers {
     set target [expr {$mean - $delay}]
     set best {}
     foreach candidate $tree_nets {
-        lassign $candidate net x y arrival
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $gated_macro_reach * [$block getDbUnitsPerMicron]} continue
-        set miss [expr {abs($arrival - $target)}]
-        if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net $arrival] }
+        lassign $candidate net x y output
+        set arrival [pin_arrival $output SS]
+        set cost [expr {abs($arrival - $target) + $wire_cost * [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
+        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
     }
     if {![llength $best]} {
-        error "no tree net within $gated_macro_reach um of [$macro getName]"
+        error "no net of the free tree for [$macro getName]"
     }
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 1]
+    dict set taps $gate [lindex $best 1]
     puts $report [format "%s behind %s: gate and buffer %.1f ps, tap %s at %.1f ps for %.1f ps" [$macro getName] \
         $gate_name $delay [[lindex $best 1] getName] [lindex $best 2] $target]
 }
 close $report
+
+# the taps move only once every arrival has been read
+dict for {gate tap} $taps {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $tap
+}
 puts [exec cat $out/cts_gated_macros.txt]
+estimate_parasitics -placement
 repair_clock_nets
 
 # port budgets follow the tree from here on
@@ -177,6 +194,7 @@ source flow/scripts/report.tcl
 report_stage cts
 
 # tree and slack at each corner, and the clock at each macro against the registers' mean arrival
+sta::worst_slack_cmd max
 foreach corner $repair_corners {
     sta::redirect_file_begin $out/cts_clock_$corner.txt
     set mean [mean_clock_arrival clk $corner]

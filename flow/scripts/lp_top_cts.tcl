@@ -182,6 +182,80 @@ proc spine_registers {part} {
     set registers [lsort -unique $registers]
     return [lmap cell $registers { expr {[llength [get_pins -quiet $cell/CLK]] ? $cell : [continue]} }]
 }
+# a clock gate puts its registers late by its own delay, which no delay buffer can take back, so each gate
+# whose spine registers are late moves to a net of the top's free tree that arrives earlier by the middle
+# of their lateness, each um to the net's driver counting as half a ps
+proc register_gate {pin} {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return $inst }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+proc free_tree_nets {} {
+    set found {}
+    set pending [list [[[ord::get_db_block] findBTerm $::clock_port] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend pending $output
+            if {[string match clk_trunk* [$inst getName]]} continue
+            lassign [$inst getLocation] x y
+            lappend found [list $output $x $y [$inst getName]/Y]
+        }
+    }
+    return $found
+}
+set report [open $out/cts_spine_gates.txt w]
+for {set round 0} {$round < $spine_skew_rounds} {incr round} {
+    set late {}
+    foreach name [dict keys $partitions] {
+        set target [expr {[pin_arrival $name/$clock_port SS] + [view_insertion SS]}]
+        foreach cell [spine_registers $name] {
+            set gate [register_gate $cell/CLK]
+            if {$gate eq ""} continue
+            dict lappend late $gate [expr {[pin_arrival $cell/CLK SS] - $target}]
+        }
+    }
+    set moves {}
+    set candidates [free_tree_nets]
+    dict for {gate offsets} $late {
+        set lateness [expr {([tcl::mathfunc::max {*}$offsets] + [tcl::mathfunc::min {*}$offsets]) / 2}]
+        if {$lateness <= $spine_skew_target} continue
+        set want [expr {[pin_arrival [$gate getName]/CLK SS] - $lateness}]
+        lassign [$gate getLocation] gate_x gate_y
+        set best {}
+        foreach candidate $candidates {
+            lassign $candidate net x y output
+            set arrival [pin_arrival $output SS]
+            set cost [expr {abs($arrival - $want) + 0.5 * [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]}]
+            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+        }
+        dict set moves $gate [lindex $best 1]
+        puts $report [format "round %d: %s %.1f ps late, tap %s at %.1f ps for %.1f ps" $round [$gate getName] $lateness \
+            [[lindex $best 1] getName] [lindex $best 2] $want]
+    }
+    if {![dict size $moves]} break
+    dict for {gate net} $moves {
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+close $report
+puts [exec cat $out/cts_spine_gates.txt]
+
 set report [open $out/cts_spine_registers.txt w]
 for {set round 0} {$round < $spine_skew_rounds} {incr round} {
     set early {}
