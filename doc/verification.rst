@@ -11,15 +11,18 @@ that is missing or cannot be read, a tool that is not installed, crashes or
 runs out of time, and a report line that the script does not understand are
 failures too.
 
-================================ ================= ==============================================================
-Script                           Make target       Fails on
-================================ ================= ==============================================================
-``scripts/check_scan.py``        ``check-scan``    a chain that is broken, short, long or out of its listed order,
-                                                   and a scan flop that is on no chain
-``scripts/check_flat_timing.sh`` ``check-flat``    negative setup or hold slack in any mode and corner, and a
-                                                   loaded net without parasitics
-``scripts/check_targets.py``     ``check-targets`` any target in the table under Targets
-================================ ================= ==============================================================
+================================ ==================== ==============================================================
+Script                           Make target          Fails on
+================================ ==================== ==============================================================
+``scripts/check_scan.py``        ``check-scan``       a chain that is broken, short, long or out of its listed order,
+                                                      and a scan flop that is on no chain
+``scripts/check_flat_timing.sh`` ``check-flat``       negative setup or hold slack in any mode and corner, and a
+                                                      loaded net without parasitics
+``scripts/check_targets.py``     ``check-targets``    any target in the table under Targets
+``scripts/check_spine.py``       ``check-spine-lp``   two partitions' spine inputs driven by one register
+``scripts/power_report.py``      ``check-power-lp``   a total that differs from sign-off's by more than 0.5%, and any
+                                                      input that is missing or cannot be read
+================================ ==================== ==============================================================
 
 Output goes to ``build/targets/``.
 
@@ -226,6 +229,54 @@ Survivor                       Level     Reason
                                          in the pipeline reaches ``pt_re`` while reset still holds
                                          ``pt_valid`` low, and none follows the reset
 ============================== ========= ==================================================================
+
+On the release 1.1 RTL (``build/lp/src``, ``signoff run
+signoff/pud_part_lp.toml`` and ``pud_top_lp.toml`` with ``--only
+lock,design,bench,mutants,coverage``) the bench catches 29 of 30 mutants
+(96.7%) and 14 of 20 control mutants (70%) at the partition, and 27 of 30
+(90%) and 17 of 20 (85%) at the top. Coverage is 99.3% of lines and 99.1%
+of branches at the partition and 99.7% and 99.4% at the top. The new
+code brought the survivors below. The bench cannot reach inside the
+design, and none of them changes a port, so no bench test can catch them.
+
+============================== ========= ==================================================================
+Survivor (release 1.1)         Level     Reason
+============================== ========= ==================================================================
+``part_thr.v:63``              partition the tap pipeline's gate is held open, which changes power only
+``part_thr.v:165``             partition a pilot energy also loads when its gate opens for reset. The value is
+                                         overwritten at that stream's first pilot, before it is read
+``pud_clock_gate.v:8``         top       a new gate's test enable is inverted, so the gate is held open
+                                         outside scan shift, which changes power only
+``pud_sram_256x32.v:17``       top       an SRAM's gate is held open, which changes power only: the model's
+                                         read data is then unknown after cycles without an access, and no
+                                         reader takes it then
+``part_thr.v:316``             top       the first count is also written at the later passes' floors. The
+                                         skip decision reads it in the same cycle as the first read pass
+                                         writes it, so it still sees the written pass's count, and nothing
+                                         reads it again before the next symbol's written pass
+``part_seq.v:359``             top       as ``part_seq.v:350`` above, the tag is equal for every sample of a
+                                         block
+``part_fft_butterfly.v:67``    top       as in release 1.0, the drain count is only compared with zero
+============================== ========= ==================================================================
+
+The survivors of release 1.0 that stay in the draw keep their reasons.
+
+Each reader of an SRAM in release 1.1 asserts that it takes read data only
+in the cycle after an enabled read, since a gated macro clock no longer
+turns late read data unknown. ``tb/unit/run_sram_read.sh`` drives
+``part_seq`` and ``part_comb`` on their own with the SRAM wrappers and
+macro models: a correct sequence fires no assertion, and one bad input for
+each of the four assertions (a pilot write in an inverse read cycle, a
+window write during a back transform read, a transform tap during a pass
+read, an estimate write into a bank in its read cycle) fires that
+assertion and no other new one. The script fails when any of the four is
+removed from a copy of the RTL.
+
+``scripts/check_spine.py`` reads the synthesized top and follows each
+partition's ``rst_n``, ``in_valid``, ``in_kind``, ``in_last`` and
+``in_data`` pins back through buffers and inverters to a register. It fails
+when two partitions' bits come from one register, as they do in release
+1.0's netlist, where synthesis merged five of the 37 bits.
 
 Code that no input reaches: the transform's last ``else`` branch (its clock
 runs only when it is busy, outside scan shift), the saturation arms of

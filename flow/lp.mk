@@ -2,7 +2,7 @@
 .PHONY: lp-src lp lp-part lp-part-synth lp-part-place lp-part-route lp-part-final lp-part-views
 .PHONY: lp-top lp-top-synth lp-top-place lp-top-route lp-top-final
 .PHONY: signoff-part-lp signoff-top-lp check-scan-lp check-flat-lp check-targets-lp check-reset-lp check-latency-lp
-.PHONY: check-spine-lp check-power-lp signoff-lp
+.PHONY: check-spine-lp check-power-lp signoff-lp handoff-lp check-power
 
 lp_patches := $(sort $(wildcard lp/*.patch))
 
@@ -178,9 +178,22 @@ check-power-lp:
 	    --netlist build/pud_top_lp/final.v --part-report build/signoff/pud_part_lp/report.json \
 	    --part-lef build/pud_part_lp/views/pud_part.lef --out build/power/pud_top_lp
 
+# hand-off views of release 1.1, as those of release 1.0
+handoff-lp: lp-part-views lp-top-final
+	$(call handoff_set,lp,pud_part_lp,pud_top_lp)
+
+# where the power of release 1.0 goes, from its sign-off runs
+check-power:
+	$(PYTHON) scripts/power_report.py --name pud_part --signoff build/signoff/pud_part --netlist build/pud_part/final.v \
+	    --out build/power/pud_part
+	$(PYTHON) scripts/power_report.py --name pud_top --signoff build/signoff/pud_top --netlist build/pud_top/final.v \
+	    --part-report build/signoff/pud_part/report.json --part-lef build/pud_part/views/pud_part.lef \
+	    --out build/power/pud_top
+
 # release 1.1 from an empty build folder: both levels to GDS, sign-off of each, then the own checks
 signoff-lp:
-	$(MAKE) -k signoff-part-lp signoff-top-lp check-scan-lp check-reset-lp check-latency-lp check-spine-lp; runs=$$?; \
+	$(MAKE) -k signoff-part-lp signoff-top-lp check-scan-lp check-reset-lp check-latency-lp check-spine-lp handoff-lp; \
+	    runs=$$?; \
 	$(MAKE) -k check-flat-lp check-targets-lp check-power-lp; checks=$$?; \
 	echo "make signoff-lp: sign-off runs and first checks exit $$runs, flat, targets and power exit $$checks"; \
 	test $$runs = 0 -a $$checks = 0
