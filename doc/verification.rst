@@ -1,11 +1,12 @@
 Own checks
 ==========
 
-The sign-off command judges each level of Errigal-PUD on its own. Three
-scripts of the project cover what it leaves out: a shift simulation through
-every scan chain, static timing of the whole die with the parasitics of both
+The sign-off command judges each level of Errigal-PUD on its own. Scripts
+of the project cover what it leaves out: a shift simulation through every
+scan chain, static timing of the whole die with the parasitics of both
 levels, and the floorplan and clocking targets that the command does not
-measure. Each script runs on the final databases of both levels, prints one
+measure, and for release 1.1 the drivers of the spine and the split of the
+power. Each script runs on the final databases of both levels, prints one
 line per result and exits with a non-zero status on any failure. An input
 that is missing or cannot be read, a tool that is not installed, crashes or
 runs out of time, and a report line that the script does not understand are
