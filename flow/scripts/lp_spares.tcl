@@ -31,6 +31,7 @@ if {[llength $ranked] < $groups} {
 }
 
 set tie_master [$db findMaster [lindex $tie_low 0]]
+set spares {}
 set report [open $out/spares.txt w]
 for {set group 0} {$group < $groups} {incr group} {
     set key [lindex $ranked $group 0]
@@ -55,10 +56,7 @@ for {set group 0} {$group < $groups} {incr group} {
                 if {[$term getSigType] in {POWER GROUND} || [$term getIoType] ne "INPUT"} continue
                 [$inst findITerm [$term getName]] connect $low
             }
-            # gates are held against repair and sizing; flops stay free, since a held flop stops the tree builder
-            if {![string match DFF* $name]} {
-                $inst setDoNotTouch 1
-            }
+            lappend spares $inst
             incr index
         }
     }
@@ -67,4 +65,13 @@ for {set group 0} {$group < $groups} {incr group} {
 }
 puts $report "spare cells [expr {$groups * $group_size}] in $groups groups, for $cells placed cells"
 close $report
+
+# supplies first, since global_connect passes over cells that are held. The gates are then held against
+# repair and sizing, and the flops stay free, because a held flop stops the tree builder.
+global_connect
+foreach inst $spares {
+    if {![string match DFF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 puts [exec tail -1 $out/spares.txt]
