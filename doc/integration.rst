@@ -195,6 +195,20 @@ less than 8 taps, above the largest path delay of the channel (interface
 specification, Configuration packet). The ports, pins, outline and timing
 views keep their names and places in the ECO design.
 
+Release 1.1
+-----------
+
+Release 1.1 is a power respin of release 1.0 with the late change, built
+from synthesis. It drops in for release 1.0: the outline, the pins and
+their order, the port budgets, the scan ports and the chain count are those
+of release 1.0 at both levels, and it reads the configuration packet as the
+ECO design does. Inside, registers that load in few cycles, the spine's
+stages and each SRAM run on clock gates of their own, and both levels carry
+spare cells (physical design document, Power of the logic and Spare cells).
+Its figures are in the table under Measured figures, with their runs.
+``make handoff-lp`` writes its views into ``build/handoff/lp/``, as the
+other sets.
+
 Views
 -----
 

@@ -60,8 +60,9 @@ lp-part-route: lp-part-place
 	    flow/scripts/global_route.tcl flow/scripts/report.tcl build/pud_part_lp/cts.stamp \
 	    -- openroad -exit flow/scripts/global_route.tcl
 	$(stage) pud_part_lp detail_route detail_route.odb $(lp_part_common) flow/scripts/open_corners.tcl \
-	    flow/scripts/lp_detail_route.tcl build/pud_part_lp/global_route.stamp \
-	    -- openroad -exit flow/scripts/lp_detail_route.tcl
+	    flow/scripts/lp_detail_route.tcl flow/scripts/lp_route_check.tcl flow/scripts/eco_route.tcl \
+	    build/pud_part_lp/global_route.stamp -- bash -c 'openroad -exit flow/scripts/lp_detail_route.tcl && \
+	    openroad -exit flow/scripts/lp_route_check.tcl'
 
 lp-part-final: lp-part-route
 	$(stage) pud_part_lp final final.odb $(lp_part_common) flow/scripts/open_corners.tcl flow/scripts/final.tcl \
