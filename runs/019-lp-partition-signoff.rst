@@ -84,3 +84,25 @@ routes on the machine at once slow each other by up to a third, so the
 release target routes one level at a time. Other layer adjustments (M2
 0.65, M3 0.5) moved the first pass's time by 17% and gave it back in the
 second, so the settings stay.
+
+Release 1.0 unchanged
+---------------------
+
+Release 1.1 keeps to files of its own, so every file that release 1.0's
+stages and sign-off runs read is as it was at commit 5ec2b95. This command
+lists no change at commit be8f2a3 (the stage scripts and own scripts are
+those that commit 5ec2b95 holds):
+
+.. code-block:: text
+
+   git diff --stat 5ec2b95 -- rtl tb/pud_tb.sv tb/probe eco tests models model designs design.json \
+       flow/platform.cfg.tcl flow/pud_part.cfg.tcl flow/pud_top.cfg.tcl flow/pud_part_eco.cfg.tcl \
+       flow/pud_top_eco.cfg.tcl flow/pud_part.sdc flow/pud_top.sdc flow/eco.mk flow/eco_flow.mk flow/handoff.mk \
+       $(git ls-tree --name-only 5ec2b95 flow/scripts/ scripts/) signoff/pud_part.toml signoff/pud_top.toml \
+       signoff/pud_part_eco.toml signoff/pud_top_eco.toml signoff/pud_part.limits.toml \
+       signoff/pud_top.limits.toml signoff/pud_top.power.toml signoff/pending
+
+The Makefile differs from commit 5ec2b95 by one line, which includes
+``flow/lp.mk``. Run 017 built release 1.0's partition again from these files and
+reproduced its power exactly; its top and its sign-off runs were not run
+again.

@@ -10,34 +10,25 @@ resource element to the UCI decoder.
 
 <img src="runs/img/pud_top_final.png" width="260" alt="pud_top routed: four partitions R0 and MY about the spine, the spine's cells and the south-edge pins">
 
-This is **release 1.0**. `make signoff` on a clean checkout rebuilt the
-frozen design and the late change at both levels to GDS (run 015). That
-pass found one fault in the Makefile: the top's GDS was streamed without
-the partition's layout, so the top failed drc and lvs. With the fix
-(commit 37e11de), `make signoff` ran again on the same clone (run 016,
-commit 5fbc578). It streamed the top's GDS again, found every other stage
-up to date, and gave SIGNOFF PASS for `pud_part`, `pud_top`, `pud_part_eco`
-and `pud_top_eco`. Every own check passed on both designs: scan shift
-through every chain, the four-state reset simulation, flat timing across
-both levels, the targets script and the latency script. The figures below
-are those of run 016. Runs 013 and 014 built the same databases, byte for
-byte, from the same inputs. The release commit is tagged `v1.0`.
+## Releases
 
-**RTL freeze.** The RTL is frozen at commit cef13a9, and the outline with
-it: `pud_part` 97.524 um wide by 146.340 um high (14,271.66 um2, the long
-side on the spine), `pud_top` 219.618 um by 311.580 um (68,428.58 um2).
-Both outlines are goals in the locked limits, and the partition floorplan
-takes its outline as given.
+| Release | What it is | Built and signed off by | State |
+|---|---|---|---|
+| 1.0 | the frozen design and the late change (ECO) | `make signoff` | signed off at both levels in run 016 (commit 5fbc578); release commit 5ec2b95 |
+| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | in progress: see What is closed and what is open |
 
-**Late change.** The window also zeroes every tap beyond a maximum delay
-that W3 bits 23:16 of the packet carry (specification, Maximum delay). It
-is taken as an ECO on the frozen partition: the RTL, model and bench changes
-are patches in `eco/` that `make eco-src` applies to a copy, and the flow
-copies the changed registers' cones into the frozen routed database
-(`make part-eco`, `make top-eco`). Its review is the third table of
-`doc/design_review.rst`.
+Every file that release 1.0's stages and sign-off runs read is as it was
+at commit 5ec2b95, and the Makefile only includes `flow/lp.mk` besides (run
+019 gives the `git diff` that shows it). Release 1.1 is a patch on the late
+change's sources (`lp/rtl.patch`, applied by `make lp-src` to a copy in
+`build/lp/src`) with its own settings (`flow/pud_part_lp.cfg.tcl`,
+`flow/pud_top_lp.cfg.tcl`), its own stage scripts where its flow differs
+(`flow/scripts/lp_*.tcl`) and sign-off configurations
+`signoff/pud_part_lp.toml` and `signoff/pud_top_lp.toml`. It runs the
+locked bench of release 1.0 with the late change's patch, with every run
+and case.
 
-## Targets and results
+## Release 1.0: targets and results
 
 Figures from run 016. Slack is at SS with 5% OCV and 30 ps setup
 uncertainty, hold at SS and FF with 8 ps, each level alone as sign-off
@@ -81,7 +72,7 @@ about 16 ps better than flat timing (run 013). Paths through the SRAM and
 register-file macros, the power and the IR drop rest on typical-only macro
 views, so they are estimates.
 
-## What is closed and what is open
+### What is closed and what is open in release 1.0
 
 Closed: the specification and interface with the late change in sections
 of their own, the three review tables, the bit-exact model, the RTL
@@ -100,6 +91,100 @@ under the +10 ps margin aimed at for later changes. The partition's
 control mutants stand exactly at the bar of 70%, and every survivor is
 listed in `doc/verification.rst` with the reason that no port shows it.
 
+## Release 1.1: targets and results
+
+Release 1.1 cuts the logic's power at its cause: registers that load in
+few cycles, the spine's stages and each SRAM get clock gates of their own,
+the clock tree is built without dummy loads, and scan inputs take the hold
+margin that shift mode needs. Both levels carry spare cells. The plan, with
+the measurements that it rests on, is in `doc/physical.rst` (Power of the
+logic), and its review is the fourth table of `doc/design_review.rst`.
+
+Release 1.1 is not signed off yet. Its partition met the power goals and
+passed every check but three at sign-off in run 019 (commit be8f2a3), and
+the flow faults behind those three are fixed; run 021 builds it again with
+those fixes. The top of release 1.1 was built to its closing stage on the
+partition of run 019 (run 020). It has not been through sign-off.
+
+| Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | `pud_part_eco` PASS, `pud_top_eco` PASS | `pud_part_lp` FAIL in run 019 on grid, IR drop and routing (faults fixed since), every other check PASS; `pud_top_lp` not run |
+| Logic's power at TT (`power_mw - macro_power_mw`) | 6.4 mW partition, 6.2 mW top | partition 7.50 mW, top 7.22 mW | partition 5.35 mW (run 019); top not measured yet |
+| Power at TT | 29.6 mW partition, 125.7 mW top | partition 29.6 mW, top 125.7 mW | partition 18.50 mW (run 019); top not measured yet |
+| Setup at SS, 1.0 GHz | no negative slack | partition +15.2 ps, top +7.9 ps | partition +17.6 ps (run 019); top +4.9 ps in the flow at global route (run 020) |
+| Hold at SS and FF | no negative slack | partition +19.6 ps, top +23.7 ps | partition +4.0 ps (run 019) |
+| Flat setup and hold, func | no negative slack | +3.2 ps at SS, +15.9 ps at FF | not run yet |
+| Allocation time | 10,000 cycles | 8,993 | 8,993 (run 019) |
+| Estimation latency, partial to LLR | 1,500 and 12 cycles | 1,336 and 11 | 1,336 and 11 (`check-latency-lp`) |
+| Four-state reset | no unknown control output | pass | pass (`check-reset-lp`) |
+| Partition cells | 52,000 | 41,073 synthesized, 48,935 routed | 40,854 synthesized, 45,804 routed with 451 spare cells (run 019) |
+| Top cells | 30,000 | 23,837 synthesized, 31,531 routed | 24,002 synthesized, 30,275 at global route with 250 spare cells (run 020) |
+| Outline | partition 14,270 to 14,273 um2, top at most 68,446 um2 | 97.524 x 146.340 um, 219.618 x 311.580 um | the same (runs 019 and 020) |
+| Utilization at the floorplan | 53% partition | partition 52.9%, spine 59.9% | partition 52.8%, spine 60.4% (flow's floorplan reports, runs 019 and 020) |
+| Port skew, port registers | 50 ps | partition 17.9 ps, top 19.9 ps | partition 41.0 ps (run 019) |
+| Clock slew at TT | 60 ps | partition 33.0 ps, top 35.6 ps | partition 26.1 ps (run 019) |
+| SLVT share | at most 32% | partition 7.6%, top 7.8% | partition 7.7%, top 7.9% at global route |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 70%, top 96.7% and 85% | partition 96.7% and 70%, top 90% and 85% |
+| Coverage | 90% lines and branches | partition 99.3% and 99.1%, top 99.7% and 99.4% | the same |
+| Spine drivers | one register per partition | 5 of 37 bits shared | 37 of 37 own (`check-spine-lp`) |
+| Spare cells | about 1% of cells | none | partition 410 cells and 41 ties, top 250 cells and 25 ties (run 020) |
+
+Paths through the SRAM and register-file macros, the power and the IR drop
+rest on typical-only macro views, so they are estimates.
+
+### Where the power goes
+
+By sign-off's categories, at TT on the bench's workload run (mW):
+
+| Category | `pud_part` 1.0 (run 017) | `pud_part` 1.1 (run 019) | `pud_top` 1.0 (run 016) | `pud_top` 1.1 (020) |
+|---|---|---|---|---|
+| clock | 1.93 | 1.41 | 2.92 | - |
+| sequential | 2.72 | 1.89 | 2.94 | - |
+| combinational | 2.84 | 2.05 | 1.35 | - |
+| logic (the three above) | 7.50 | 5.35 | 7.22 | - |
+| of which leakage | 0.08 | 0.08 | 0.04 | - |
+| macros, with the specification's estimates | 22.11 | 13.15 | 118.43 | - |
+| total | 29.61 | 18.50 | 125.65 | - |
+
+The SRAM gates took the views' internal power of the four SRAMs from 10.76
+to 1.80 mW per partition (runs 017 and 019). The view charges a clock edge
+with the enable low as much as one with it high, so this is an upper bound
+of what the gates save, and it is left out of the goals, which are on the
+logic alone. At the top, each partition counts with its own run's power.
+
+### What is closed and what is open in release 1.1
+
+Closed: the power report (`scripts/power_report.py`) and the plan that it
+supports; the RTL patch (`lp/rtl.patch`) with the SRAM read assertions and
+their bench (`tb/unit/run_sram_read.sh`); the locked bench on the release
+1.1 RTL with every run, mutants and coverage at both levels; one spine
+register per partition at synthesis (F2, `scripts/check_spine.py`); spare
+cells at both levels (F4); the README names release commits (F1); the
+flow of both levels (`flow/lp.mk`); the make target `signoff-lp`; the
+partition's sign-off apart from the faults fixed since.
+
+Open:
+- Sign-off of release 1.1 at both levels, from one `make signoff-lp` run
+  from an empty build folder. The partition of run 021, with the spare
+  supply and router check fixes, is being built; the top of run 020 used
+  run 019's partition, whose spare gates have no supply, and the top's own
+  spare gates have the same fault, so the top must be built again.
+- The top's logic power against its goal of 6.2 mW: not measured yet.
+- Flat timing, scan shift, the targets script and the hand-off views of
+  release 1.1 have not run.
+- F3: the flow's timing of the top against sign-off's is being compared on
+  the top of run 020; the `llr_ready` path keeps release 1.0's structure.
+- The partition's hold slack alone is +4.0 ps at SS (run 019), on a scan
+  input, with the 12 ps margin that scan inputs now take; flat timing will
+  show whether a block-internal hold path keeps its margin.
+- The router check of run 021 runs on 25 um windows and also reports
+  markers at the windows' edges that sign-off leaves out (155 nets on run
+  019's database, among them the real marker's two), and routes them all
+  again; it costs about 20 minutes.
+- The partition's control mutants stand at the bar of 70% on release 1.1
+  too. The new survivors change power only or are equivalent, and are
+  listed in `doc/verification.rst`.
+
 ## Running it
 
 The sign-off command `signoff` is a required tool, together with Yosys,
@@ -116,7 +201,10 @@ make part-place top-place                                   # flow to detailed p
 make ci-flow                                                # partition to global placement, with checks
 make eco-src part-eco top-eco                               # the late change on the frozen databases
 make handoff handoff-eco                                    # hand-off views of both designs
-make -j3 signoff                                            # both designs to GDS, four sign-off runs and own checks (hours)
+make -j3 signoff                                            # release 1.0: both designs to GDS, four sign-off runs and own checks (hours)
+make lp-src                                                 # release 1.1 sources in build/lp/src
+make signoff-lp                                             # release 1.1: both levels to GDS, sign-off and own checks (hours)
+make handoff-lp check-power-lp                              # release 1.1 hand-off views and power report
 bash .ci/run                                                # the test command of continuous integration
 ```
 
@@ -134,5 +222,6 @@ bash .ci/run                                                # the test command o
 | `flow/` | settings, SDC and one script per flow stage |
 | `signoff/` | sign-off configurations and the locked limits |
 | `eco/` | the late change as patches of the RTL, model and bench |
+| `lp/` | release 1.1 as a patch of the late change's RTL, and its design files |
 | `doc/` | specification, interface, physical design, integration notes, review table |
 | `runs/` | run table and run records with layout pictures |
