@@ -205,9 +205,28 @@ of release 1.0 at both levels, and it reads the configuration packet as the
 ECO design does. Inside, registers that load in few cycles, the spine's
 stages and each SRAM run on clock gates of their own, and both levels carry
 spare cells (physical design document, Power of the logic and Spare cells).
-Its figures are in the table under Measured figures, with their runs.
 ``make handoff-lp`` writes its views into ``build/handoff/lp/``, as the
-other sets.
+other sets. Release 1.1 is not signed off yet, and its views have not been
+built. The partition's figures so far are those of run 019, beside release
+1.0's with the late change (run 016; the logic's power is the frozen
+partition's of run 017, which the late change moves by under 0.1 mW):
+
+================================================= ============ ============
+Figure, ``pud_part``                              1.0          1.1
+================================================= ============ ============
+power at TT                                       29.6 mW      18.5 mW
+logic's power at TT                               7.5 mW       5.35 mW
+setup slack at SS, alone                          +15.2 ps     +17.6 ps
+hold slack, alone                                 +19.6 ps     +4.0 ps
+port register skew about the mean                 17.9 ps      41.0 ps
+clock slew at TT                                  33.0 ps      26.1 ps
+mean clock arrival at the registers, SS           -            285.5 ps
+================================================= ============ ============
+
+The partition's port registers now sit 41.0 ps from the mean arrival at
+most (limit 50 ps), since most registers sit behind a gate and the port
+registers do not, so the top's spine registers are balanced against a
+mean that moved. The top's figures of release 1.1 have not been measured.
 
 Views
 -----
