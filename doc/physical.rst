@@ -276,6 +276,15 @@ edge with the enable low as much as one with it high, so the view power
 that an SRAM gate removes is an upper bound of its saving. It is reported
 apart from the logic's power.
 
+At the top, a gate ahead of a spine stage clocks those registers later by
+its own delay, which no delay buffer can take back. Once the tree stands,
+each gate whose spine registers are late against their partition's
+registers moves to the net of the top's free tree that arrives earlier by
+the middle of their lateness, in up to three rounds, before the early spine
+registers get their delay buffers. The top's outline stays release 1.0's:
+the spine keeps its width of 22.410 um, and its utilization at the
+floorplan rises from 59.9% to 60.4%.
+
 The flow takes two further measures. The tree is built without the
 builder's dummy loads, 255 inverters in release 1.0 that only switch. Hold
 repair gives the scan inputs, whose hold buffers (88% of the partition's)
