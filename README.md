@@ -102,8 +102,7 @@ logic), and its review is the fourth table of `doc/design_review.rst`.
 
 Release 1.1 is not signed off yet. Its partition met the power goals and
 passed every check but three at sign-off in run 019 (commit be8f2a3), and
-the flow faults behind those three are fixed; run 021 builds it again with
-those fixes. The top of release 1.1 was built to its closing stage on the
+the flow faults behind those three are fixed in the flow. The top of release 1.1 was built to its closing stage on the
 partition of run 019 (run 020). It has not been through sign-off.
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 |
@@ -165,19 +164,20 @@ partition's sign-off apart from the faults fixed since.
 
 Open:
 - Sign-off of release 1.1 at both levels, from one `make signoff-lp` run
-  from an empty build folder. The partition of run 021, with the spare
-  supply and router check fixes, is being built; the top of run 020 used
-  run 019's partition, whose spare gates have no supply, and the top's own
-  spare gates have the same fault, so the top must be built again.
+  from an empty build folder. A partition with the spare supply and router
+  check fixes (commit 5831b7d) was still routing at the last commit, and
+  the top of run 020 used run 019's partition, whose spare gates have no
+  supply, as do the top's own, so both levels must be built again.
 - The top's logic power against its goal of 6.2 mW: not measured yet.
 - Flat timing, scan shift, the targets script and the hand-off views of
   release 1.1 have not run.
-- F3: the flow's timing of the top against sign-off's is being compared on
-  the top of run 020; the `llr_ready` path keeps release 1.0's structure.
+- F3: not fixed. The top's flow and sign-off have not yet been compared on
+  a routed release 1.1 top, and the `llr_ready` path keeps release 1.0's
+  structure, with the output FIFO's gates enabled from registers alone.
 - The partition's hold slack alone is +4.0 ps at SS (run 019), on a scan
   input, with the 12 ps margin that scan inputs now take; flat timing will
   show whether a block-internal hold path keeps its margin.
-- The router check of run 021 runs on 25 um windows and also reports
+- The router check of the partition's route stage runs on 25 um windows and also reports
   markers at the windows' edges that sign-off leaves out (155 nets on run
   019's database, among them the real marker's two), and routes them all
   again; it costs about 20 minutes.
