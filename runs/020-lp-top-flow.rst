@@ -39,3 +39,34 @@ This top rests on run 019's partition, whose spare gates have no supply,
 and its own spare gates have the same fault, so it is a measurement of the
 flow and not a candidate for sign-off. Its power and sign-off were not
 run.
+
+Timing of the top against sign-off's (finding F3)
+-------------------------------------------------
+
+The routed top before its closing stage (``detail_route.odb``, with the
+flow's own extraction) was timed in several sessions, changing one thing at
+a time. The port budgets count from the register whose clock arrival is
+nearest the mean, which the SDC helper picks when the SDC is read. The
+top's stages read the SDC right after the database, before any parasitics,
+so the mean is 321.98 ps at SS instead of 425.86 ps, and the pick is a
+register that arrives 21.4 ps after the real mean. Sign-off reads the
+parasitics first and picks within 0.1 ps of the mean.
+
+=============================================== ============== ============
+Session, at SS (ps)                             ``llr_ready``  worst setup
+=============================================== ============== ============
+flow's order (SDC first), SS and FF             +20.63         +16.00
+parasitics first, SS and FF                     +42.66         +16.00
+parasitics first, SS only                       +42.60         +16.00
+parasitics first, sign-off's mended Liberty     +42.60         +16.00
+SDC read again after the parasitics             +42.66         +16.00
+=============================================== ============== ============
+
+The order alone moves every port path by 22 ps at SS (input hold at FF by
+12.2 ps); one corner against two moves it by 0.06 ps and the mended clock
+gate arcs not at all. This fits release 1.0's gap (flow +19.3 ps, sign-off
++7.9 ps on the ``llr_ready`` path), where the arbitrary pick fell the other
+way. The fix is to read the SDC again in release 1.1's stage wrapper once
+every corner has its extraction. It was tried in a timing session only,
+not in the closing stage's repair session, so it is not in the flow yet.
+Sign-off's own timing of this top was not run.

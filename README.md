@@ -171,9 +171,13 @@ Open:
 - The top's logic power against its goal of 6.2 mW: not measured yet.
 - Flat timing, scan shift, the targets script and the hand-off views of
   release 1.1 have not run.
-- F3: not fixed. The top's flow and sign-off have not yet been compared on
-  a routed release 1.1 top, and the `llr_ready` path keeps release 1.0's
-  structure, with the output FIFO's gates enabled from registers alone.
+- F3: cause found, not yet fixed (run 020). The port budgets count from
+  the register nearest the mean clock arrival, which the SDC picks when it
+  is read, and the top's stages read it before their extraction, so the
+  pick is arbitrary and every port path moves by it (22 ps at SS on run
+  020's top). Reading the SDC again once the extraction is in, as sign-off
+  does, brings the flow's reading to sign-off's order in a timing session;
+  it has not yet been tried in the closing stage.
 - The partition's hold slack alone is +4.0 ps at SS (run 019), on a scan
   input, with the 12 ps margin that scan inputs now take; flat timing will
   show whether a block-internal hold path keeps its margin.
