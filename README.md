@@ -184,7 +184,9 @@ Open:
 - The router check of the partition's route stage runs on 25 um windows and also reports
   markers at the windows' edges that sign-off leaves out (155 nets on run
   019's database, among them the real marker's two), and routes them all
-  again; it costs about 20 minutes.
+  again. The check takes about 8 minutes, and the router's incremental
+  passes after it more than 25 minutes on this machine's load; whether
+  they clear the real marker has not been seen yet.
 - The partition's control mutants stand at the bar of 70% on release 1.1
   too. The new survivors change power only or are equivalent, and are
   listed in `doc/verification.rst`.
