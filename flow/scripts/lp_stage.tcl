@@ -10,4 +10,40 @@ proc source {args} {
     uplevel 1 [list tcl_source {*}[lrange $args 0 end-1] $file]
 }
 
+# Once the tree is built, the SDC counts the port budgets from the register whose clock arrival is
+# nearest the mean, and picks that register when it is read. The stages read the SDC right after the
+# database, before any parasitics, so the pick was made on clocks without wires: on run 020's top the mean
+# read 321.98 ps at SS against 425.86 ps with the extraction, and every port path moved by 22 ps against
+# sign-off, which reads the parasitics first. So the SDC is read again after each estimate of the
+# parasitics, and once the extraction of every corner is in.
+rename estimate_parasitics tcl_estimate_parasitics
+proc estimate_parasitics {args} {
+    uplevel 1 [list tcl_estimate_parasitics {*}$args]
+    lp_read_sdc_again "estimate_parasitics $args"
+}
+
+rename read_spef tcl_read_spef
+set lp_spef_corners {}
+proc read_spef {args} {
+    uplevel 1 [list tcl_read_spef {*}$args]
+    set at [lsearch -exact $args -corner]
+    if {$at >= 0} {
+        lappend ::lp_spef_corners [lindex $args $at+1]
+    }
+    foreach corner $::repair_corners {
+        if {$corner ni $::lp_spef_corners} return
+    }
+    set ::lp_spef_corners {}
+    lp_read_sdc_again "the extraction of [join $::repair_corners { and }]"
+}
+
+proc lp_read_sdc_again {after} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    uplevel #0 [list read_sdc $::sdc_file]
+    foreach corner $::repair_corners {
+        puts [format "port budgets counted again after %s: mean clock arrival at %s %.2f ps" $after $corner \
+            [mean_clock_arrival clk $corner]]
+    }
+}
+
 source $::env(STAGE_SCRIPT)
