@@ -381,6 +381,31 @@ setup from -2.3 ps to +3.4 ps. The flow's own extraction reads the worst
 setup path about 16 ps better than flat timing does, so its 20 ps margin
 leaves +3.4 ps in flat timing.
 
+Release 1.1 adds two steps. In run 019, sign-off's check found an M2
+corner spacing marker in the partition after the router had ended at zero
+violations, so the partition's route stage runs the router's own checker
+again over the die, on windows of 25 um because the whole die at once takes
+24 GB. On a window the checker also reports markers in lines across it that
+depend on where the checked box begins: 491 markers on run 019's database,
+where sign-off found one. Each marker is therefore checked again in a box
+that reaches 3 um past it, which shows none of the line markers and still
+shows the real one (125 boxes, 8 minutes, only the marker on ``net1773``
+and ``net3411`` left). The nets of the markers that are found again lose
+their wires and are routed again; the check is not repeated after that,
+and sign-off's check judges the result.
+
+Once the tree is built, the SDC counts the port budgets from the register
+whose clock arrival is nearest the mean, and picks that register when it is
+read. Release 1.0's top stages read the SDC right after the database,
+before any parasitics, so the pick was made on clocks without wires: on run
+020's routed top the mean read 321.98 ps at SS instead of 425.86 ps, and
+every port path moved by 22 ps against sign-off, which reads the
+parasitics first (finding F3). Release 1.1's stage wrapper
+(``lp_stage.tcl``) reads the SDC again after each estimate of the
+parasitics once the tree is built, and once the extraction of both repair
+corners is read; on run 020's routed top this gives ``llr_ready`` +42.66 ps
+at SS, as in a session that reads the parasitics first, against +20.63 ps.
+
 ``make part-views`` writes the partition's hand-off views from its final
 database: the abstract LEF with the pins in the spine's order, the netlist,
 the SPEF, the SDC, and a Liberty timing model for SS, TT and FF. Each Liberty
