@@ -25,6 +25,20 @@ pud_part_eco,setup_slack_ns,0.015196
 pud_part_eco,synth_cells,41073
 pud_part_eco,timed_endpoints,20174
 pud_part_eco,wire_length_um,196242
+pud_part_lp,bench_alloc_cycles,8993
+pud_part_lp,cell_area_um2,6323.87
+pud_part_lp,core_area_um2,13749.6
+pud_part_lp,die_area_um2,14271.7
+pud_part_lp,excepted_endpoints,0
+pud_part_lp,exceptions,1
+pud_part_lp,hold_slack_ns,0.004148
+pud_part_lp,logic_power_mw,5.35093
+pud_part_lp,period_ns,1
+pud_part_lp,power_mw,18.4988
+pud_part_lp,setup_slack_ns,0.018059
+pud_part_lp,synth_cells,40854
+pud_part_lp,timed_endpoints,20206
+pud_part_lp,wire_length_um,194445
 pud_top,bench_alloc_cycles,8993
 pud_top,cell_area_um2,4068.87
 pud_top,core_area_um2,67285.9

@@ -1,0 +1,76 @@
+Run 021: release 1.1 from an empty build folder
+===============================================
+
+Release 1.1 was built from an empty build folder in the main checkout
+(``build`` linked to a new, empty folder). ``make -j3 lp-part-views``
+started at commit 60f02a0 and was stopped once its detailed route had run
+7 minutes, because the router check and the top's stage wrapper were to
+change; it started again at commit 29ddf7d, which holds both changes, and
+found every earlier stage up to date by its stamp. ``make -j3 signoff-lp``
+then ran at commit 4c83a2b, which changes only the physical design document
+after 29ddf7d, and found every partition stage up to date. Every stage of
+both levels therefore ran once, from the files of commit 4c83a2b, and
+nothing was copied in from another build folder.
+
+Partition
+---------
+
+The partition's stages took 13 minutes to global routing and 18 minutes of
+detailed routing at 8 threads (``route_threads``), with nothing else routing
+on the machine. The router ended at 0 violations. The router check found
+491 markers on its windows and one of them again in its own box, the M2
+corner spacing marker between ``net1773`` and ``net3411`` that sign-off
+found in run 019 (the build is the same cell for cell: 45,804 cells). Its
+two nets were routed again in 26 minutes of incremental routing, which
+ended at 0 violations.
+
+.. code-block:: text
+
+   route check: 491 markers of the windows checked again in 125 boxes, 1 found again
+   router's check: 2 nets in markers: net1773 net3411
+   [INFO DRT-0199]   Number of violations = 0.
+   cells 45804, 6323.9 um2, SLVT 7.7%
+   worst slack 18.1 ps, total negative slack 0.0 ps
+   PASS  grid         7 of 7 items passed, 188 s
+   PASS  ir           2 of 2 items passed, 1015 s
+   PASS  routing      6 of 6 items passed, 1132 s
+   PASS  drc          3 of 3 items passed, 1423 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS pud_part_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================== ============ ============ ============
+Figure, ``pud_part``            run 017      run 019      run 021
+                                (1.0)        (1.1 flow)   (1.1 release)
+=============================== ============ ============ ============
+sign-off                        (1.0 PASS,   FAIL (grid,  PASS
+                                run 016)     IR, routing)
+placed cells                    48,846       45,804       45,804
+hold buffers                    6,553        3,630        3,630
+clock buffers and inverters     597          402          402
+logic power (mW)                7.50         5.35         5.35
+  flops                         2.72         1.89         1.89
+  clock network                 1.93         1.40         1.40
+total power (mW)                29.61        18.50        18.50
+setup slack at SS (ps)          +15.2        +17.6        +18.1
+hold slack (ps)                 +19.3        +4.0         +4.1
+port skew (ps)                  18.1         41.0         41.8
+clock slew at TT (ps)           25.1         26.1         26.1
+static IR drop                  0.398%       not judged   0.398%
+=============================== ============ ============ ============
+
+Top
+---
+
+The top's stages ran on this partition's views: global placement 4
+minutes, the tree 8, global routing 4, detailed routing 79 minutes at 8
+threads (the partition's sign-off ran beside it) to 0 violations. Its
+closing stage, final stage and sign-off were still running at this
+record's commit.
+
+.. code-block:: text
+
+   pud_top_lp cts: cells 29567, SS setup: worst slack 10.5 ps, FF hold: worst slack 11.8 ps
+   pud_top_lp global_route: cells 29864, 3988.6 um2, SLVT 8.0%
+   SS setup: worst slack 7.6 ps, total negative slack 0.0 ps, u_merge.noise_nonzero[40]$_DFFE_PP_/D
+   FF hold: worst slack 12.0 ps, total negative slack 0.0 ps, u_llr.product_carry_register[27]$_DFF_P_/SI
+   port budgets counted again after the extraction of SS and FF: mean clock arrival at SS 426.28 ps

@@ -100,28 +100,28 @@ margin that shift mode needs. Both levels carry spare cells. The plan, with
 the measurements that it rests on, is in `doc/physical.rst` (Power of the
 logic), and its review is the fourth table of `doc/design_review.rst`.
 
-Release 1.1 is not signed off yet. Its partition met the power goals and
-passed every check but three at sign-off in run 019 (commit be8f2a3), and
-the flow faults behind those three are fixed in the flow. The top of release 1.1 was built to its closing stage on the
-partition of run 019 (run 020). It has not been through sign-off.
+Release 1.1 is built by one `make signoff-lp` from an empty build folder
+(run 021, commit 4c83a2b). Its partition gives SIGNOFF PASS with both power
+goals met; the top's stages and sign-off were still running at this
+commit, so the top's column below still holds run 020's flow figures.
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | `pud_part_eco` PASS, `pud_top_eco` PASS | `pud_part_lp` FAIL in run 019 on grid, IR drop and routing (faults fixed since), every other check PASS; `pud_top_lp` not run |
-| Logic's power at TT (`power_mw - macro_power_mw`) | 6.4 mW partition, 6.2 mW top | partition 7.50 mW, top 7.22 mW | partition 5.35 mW (run 019); top not measured yet |
-| Power at TT | 29.6 mW partition, 125.7 mW top | partition 29.6 mW, top 125.7 mW | partition 18.50 mW (run 019); top not measured yet |
-| Setup at SS, 1.0 GHz | no negative slack | partition +15.2 ps, top +7.9 ps | partition +17.6 ps (run 019); top +4.9 ps in the flow at global route (run 020) |
-| Hold at SS and FF | no negative slack | partition +19.6 ps, top +23.7 ps | partition +4.0 ps (run 019) |
+| Sign-off | SIGNOFF PASS | `pud_part_eco` PASS, `pud_top_eco` PASS | `pud_part_lp` PASS (run 021); `pud_top_lp` running in run 021 |
+| Logic's power at TT (`power_mw - macro_power_mw`) | 6.4 mW partition, 6.2 mW top | partition 7.50 mW, top 7.22 mW | partition 5.35 mW (run 021); top not measured yet |
+| Power at TT | 29.6 mW partition, 125.7 mW top | partition 29.6 mW, top 125.7 mW | partition 18.50 mW (run 021); top not measured yet |
+| Setup at SS, 1.0 GHz | no negative slack | partition +15.2 ps, top +7.9 ps | partition +18.1 ps (run 021); top +7.6 ps in the flow at global route (run 021) |
+| Hold at SS and FF | no negative slack | partition +19.6 ps, top +23.7 ps | partition +4.1 ps (run 021) |
 | Flat setup and hold, func | no negative slack | +3.2 ps at SS, +15.9 ps at FF | not run yet |
-| Allocation time | 10,000 cycles | 8,993 | 8,993 (run 019) |
+| Allocation time | 10,000 cycles | 8,993 | 8,993 (run 021) |
 | Estimation latency, partial to LLR | 1,500 and 12 cycles | 1,336 and 11 | 1,336 and 11 (`check-latency-lp`) |
 | Four-state reset | no unknown control output | pass | pass (`check-reset-lp`) |
-| Partition cells | 52,000 | 41,073 synthesized, 48,935 routed | 40,854 synthesized, 45,804 routed with 451 spare cells (run 019) |
+| Partition cells | 52,000 | 41,073 synthesized, 48,935 routed | 40,854 synthesized, 45,804 routed with 451 spare cells (run 021) |
 | Top cells | 30,000 | 23,837 synthesized, 31,531 routed | 24,002 synthesized, 30,275 at global route with 250 spare cells (run 020) |
 | Outline | partition 14,270 to 14,273 um2, top at most 68,446 um2 | 97.524 x 146.340 um, 219.618 x 311.580 um | the same (runs 019 and 020) |
 | Utilization at the floorplan | 53% partition | partition 52.9%, spine 59.9% | partition 52.8%, spine 60.4% (flow's floorplan reports, runs 019 and 020) |
-| Port skew, port registers | 50 ps | partition 17.9 ps, top 19.9 ps | partition 41.0 ps (run 019) |
-| Clock slew at TT | 60 ps | partition 33.0 ps, top 35.6 ps | partition 26.1 ps (run 019) |
+| Port skew, port registers | 50 ps | partition 17.9 ps, top 19.9 ps | partition 41.8 ps (run 021) |
+| Clock slew at TT | 60 ps | partition 33.0 ps, top 35.6 ps | partition 26.1 ps (run 021) |
 | SLVT share | at most 32% | partition 7.6%, top 7.8% | partition 7.7%, top 7.9% at global route |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 70%, top 96.7% and 85% | partition 96.7% and 70%, top 90% and 85% |
 | Coverage | 90% lines and branches | partition 99.3% and 99.1%, top 99.7% and 99.4% | the same |
@@ -135,7 +135,7 @@ rest on typical-only macro views, so they are estimates.
 
 By sign-off's categories, at TT on the bench's workload run (mW):
 
-| Category | `pud_part` 1.0 (run 017) | `pud_part` 1.1 (run 019) | `pud_top` 1.0 (run 016) | `pud_top` 1.1 (020) |
+| Category | `pud_part` 1.0 (run 017) | `pud_part` 1.1 (run 021) | `pud_top` 1.0 (run 016) | `pud_top` 1.1 (020) |
 |---|---|---|---|---|
 | clock | 1.93 | 1.41 | 2.92 | - |
 | sequential | 2.72 | 1.89 | 2.94 | - |
@@ -160,33 +160,20 @@ their bench (`tb/unit/run_sram_read.sh`); the locked bench on the release
 register per partition at synthesis (F2, `scripts/check_spine.py`); spare
 cells at both levels (F4); the README names release commits (F1); the
 flow of both levels (`flow/lp.mk`); the make target `signoff-lp`; the
-partition's sign-off apart from the faults fixed since.
+partition's sign-off (SIGNOFF PASS in run 021, power goals met); the
+router check, which now routes again only the real marker's nets (run 021).
 
 Open:
-- Sign-off of release 1.1 at both levels, from one `make signoff-lp` run
-  from an empty build folder. A partition with the spare supply and router
-  check fixes (commit 5831b7d) was still routing at the last commit, and
-  the top of run 020 used run 019's partition, whose spare gates have no
-  supply, as do the top's own, so both levels must be built again.
-- The top's logic power against its goal of 6.2 mW: not measured yet.
-- Flat timing, scan shift, the targets script and the hand-off views of
-  release 1.1 have not run.
-- F3: cause found, not yet fixed (run 020). The port budgets count from
-  the register nearest the mean clock arrival, which the SDC picks when it
-  is read, and the top's stages read it before their extraction, so the
-  pick is arbitrary and every port path moves by it (22 ps at SS on run
-  020's top). Reading the SDC again once the extraction is in, as sign-off
-  does, brings the flow's reading to sign-off's order in a timing session;
-  it has not yet been tried in the closing stage.
-- The partition's hold slack alone is +4.0 ps at SS (run 019), on a scan
+- The top's sign-off, its logic power against the goal of 6.2 mW, flat
+  timing, scan shift, the targets script and the hand-off views of release
+  1.1: run 021's `make signoff-lp` was still running at this commit.
+- F3: the top's stages now read the SDC again once parasitics are in
+  (commit 29ddf7d), which on run 020's routed top gives the `llr_ready`
+  path sign-off's order's +42.66 ps at SS in place of +20.63 ps; whether
+  flat setup reaches +10 ps waits for run 021's flat timing.
+- The partition's hold slack alone is +4.1 ps at SS (run 021), on a scan
   input, with the 12 ps margin that scan inputs now take; flat timing will
   show whether a block-internal hold path keeps its margin.
-- The router check of the partition's route stage runs on 25 um windows and also reports
-  markers at the windows' edges that sign-off leaves out (155 nets on run
-  019's database, among them the real marker's two), and routes them all
-  again. The check takes about 8 minutes, and the router's incremental
-  passes after it more than 25 minutes on this machine's load; whether
-  they clear the real marker has not been seen yet.
 - The partition's control mutants stand at the bar of 70% on release 1.1
   too. The new survivors change power only or are equivalent, and are
   listed in `doc/verification.rst`.
