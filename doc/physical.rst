@@ -626,12 +626,13 @@ buffers and the output FIFO's write select. In the flat tree the spine
 registers on partition port paths lie at most 33.6 ps from the mean at SS
 and 20.4 ps at FF.
 
-Release 1.1's partition (run 019) has 45,804 cells after routing, 451 of
-them spare cells and their ties, against 48,935 in release 1.0 with the late
-change, because scan inputs now take 3,630 hold buffers instead of 6,553 and
-the tree has no dummy loads. Its setup slack at SS is +17.6 ps, its hold
-slack +4.0 ps, its port skew 41.0 ps and its clock slew at TT 26.1 ps. Its
-logic draws 5.35 mW and the whole partition 18.50 mW at TT.
+Release 1.1's partition (run 021, SIGNOFF PASS) has 45,804 cells after
+routing, 451 of them spare cells and their ties, against 48,935 in release
+1.0 with the late change, because scan inputs now take 3,630 hold buffers
+instead of 6,553 and the tree has no dummy loads. Its setup slack at SS is
++18.1 ps, its hold slack +4.1 ps, its port skew 41.8 ps and its clock slew
+at TT 26.1 ps. Its logic draws 5.35 mW and the whole partition 18.50 mW at
+TT.
 
 The cell counts exceed the first estimates (26,000 and 15,000) by about 60%,
 which is why the partition outline is larger than the first estimate of
