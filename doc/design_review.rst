@@ -136,9 +136,10 @@ F1    The README named a release tag that the repository does not  minor       T
 F2    Synthesis merged the four partitions' spine registers for    moderate    Those registers are kept per partition at synthesis.             ``scripts/check_spine.py`` on the synthesized top (CI),
       ``in_valid``, ``in_kind``, ``in_last`` and the reset, and                                                                                 which fails on release 1.0's netlist.
       release 1.0 buffered the partition inputs afterwards.
-F3    The flat worst path runs from ``llr_ready`` through two hold moderate    Open. The cause is found: the SDC picks the budgets' reference   Run 020's timing sessions; flat timing of release 1.1.
-      buffers to a buffer with 49 loads, and the flow's own                    register before the top's stages read their extraction, which
-      extraction reads it 11 to 16 ps better than sign-off.                    moves every port path. The SDC is to be read again afterwards.
+F3    The flat worst path runs from ``llr_ready`` through two hold moderate    The SDC picked the budgets' reference register before the top's  Run 020's timing sessions (``llr_ready`` +42.66 ps at SS
+      buffers to a buffer with 49 loads, and the flow's own                    stages read their parasitics, which moved every port path. The   with the fix, as with parasitics first, against +20.63 ps);
+      extraction reads it 11 to 16 ps better than sign-off.                    top's stages read it again once parasitics are in (commit        run 021's stages. Open until the top's sign-off and flat
+                                                                               29ddf7d). ``llr_ready`` has 4 loads at synthesis in release 1.1. timing of release 1.1 have run.
 
 F4    Neither level has spare cells, so no later change can be     moderate    Both levels carry spare gates and flops, 1% of the placed cells, Spare cell lists of both levels' flows; cell and power
       made in the metal layers alone.                                          at the busiest tiles, inputs tied.                               figures of release 1.1.

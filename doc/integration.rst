@@ -206,8 +206,9 @@ ECO design does. Inside, registers that load in few cycles, the spine's
 stages and each SRAM run on clock gates of their own, and both levels carry
 spare cells (physical design document, Power of the logic and Spare cells).
 ``make handoff-lp`` writes its views into ``build/handoff/lp/``, as the
-other sets. Release 1.1 is not signed off yet, and its views have not been
-built. The partition's figures so far are those of run 019, beside release
+other sets. Release 1.1's partition is signed off (run 021); its top's
+sign-off has not run yet, and the hand-off set has not been built. The
+partition's figures are those of run 021, beside release
 1.0's with the late change (run 016; the logic's power is the frozen
 partition's of run 017, which the late change moves by under 0.1 mW):
 
@@ -216,14 +217,14 @@ Figure, ``pud_part``                              1.0          1.1
 ================================================= ============ ============
 power at TT                                       29.6 mW      18.5 mW
 logic's power at TT                               7.5 mW       5.35 mW
-setup slack at SS, alone                          +15.2 ps     +17.6 ps
-hold slack, alone                                 +19.6 ps     +4.0 ps
-port register skew about the mean                 17.9 ps      41.0 ps
+setup slack at SS, alone                          +15.2 ps     +18.1 ps
+hold slack, alone                                 +19.6 ps     +4.1 ps
+port register skew about the mean                 17.9 ps      41.8 ps
 clock slew at TT                                  33.0 ps      26.1 ps
 mean clock arrival at the registers, SS           -            285.5 ps
 ================================================= ============ ============
 
-The partition's port registers now sit 41.0 ps from the mean arrival at
+The partition's port registers now sit 41.8 ps from the mean arrival at
 most (limit 50 ps), since most registers sit behind a gate and the port
 registers do not, so the top's spine registers are balanced against a
 mean that moved. The top's figures of release 1.1 have not been measured.

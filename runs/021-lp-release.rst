@@ -63,9 +63,19 @@ Top
 
 The top's stages ran on this partition's views: global placement 4
 minutes, the tree 8, global routing 4, detailed routing 79 minutes at 8
-threads (the partition's sign-off ran beside it) to 0 violations. Its
-closing stage, final stage and sign-off were still running at this
-record's commit.
+threads (the partition's sign-off ran beside it) to 0 violations.
+
+The closing stage read the SDC again once both corners' extraction was in,
+which moved the mean clock arrival to 426.28 ps at SS. It repaired three
+slews, setup to its 20 ps margin (worst slack with the margin from 9.4 to
+20.3 ps, five cells swapped to a faster Vt) and 43 hold endpoints. Its ECO
+route then stopped after 36 minutes on a pin without an access point
+(DRT-1231, a scan enable pin that the patch did not touch), as in run 020,
+and started again with the wires of ``scan_en`` destroyed; after its first
+pass that route stood at 2,577 violations. The stage routes at release
+1.0's four threads, since its scripts are release 1.0's, and it was still
+routing at this record's commit, 95 minutes into the stage. The final
+stage, the top's sign-off and the checks that need them had not run.
 
 .. code-block:: text
 
@@ -74,3 +84,25 @@ record's commit.
    SS setup: worst slack 7.6 ps, total negative slack 0.0 ps, u_merge.noise_nonzero[40]$_DFFE_PP_/D
    FF hold: worst slack 12.0 ps, total negative slack 0.0 ps, u_llr.product_carry_register[27]$_DFF_P_/SI
    port budgets counted again after the extraction of SS and FF: mean clock arrival at SS 426.28 ps
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |    9.435 |     -959.2 |        0.0 |     20 | u_llr.entry\[4\].value\[5\]$_DFFE_PP_/D
+       final |       0 |       5 |        0 |      0 |     0 |    +0.0% |   20.293 |     -959.2 |        0.0 |      0 | u_llr.entry\[4\].value\[5\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 43 hold buffers.
+   [ERROR DRT-1231] Pin u_in.entry\[21\]$_DFFE_PP_/SE does not have access point
+   routing again without the wires of scan_en, which reaches u_in.entry\[21\]$_DFFE_PP_/SE
+
+Checks of the run so far
+------------------------
+
+.. code-block:: text
+
+   SPINE PASS: 37 spine input bits, each partition's from a register of its own (build/pud_top_lp/synth.v)
+   XRESET PASS in 67 s, no unknown control output after reset
+   LATENCY PASS: 32 estimations within 1500 cycles, 430 partials within 12 cycles
+
+Release 1.0 unchanged
+---------------------
+
+At commit 4c83a2b the command of run 019's record over release 1.0's
+files lists no change against commit 5ec2b95, and the Makefile still
+differs by the one line that includes ``flow/lp.mk``. Sign-off's lock
+check passed on the partition (3 of 3 items).

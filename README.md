@@ -102,8 +102,8 @@ logic), and its review is the fourth table of `doc/design_review.rst`.
 
 Release 1.1 is built by one `make signoff-lp` from an empty build folder
 (run 021, commit 4c83a2b). Its partition gives SIGNOFF PASS with both power
-goals met; the top's stages and sign-off were still running at this
-commit, so the top's column below still holds run 020's flow figures.
+goals met; the top's closing stage and sign-off were still running at this
+commit, so the top's figures below are the flow's.
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 |
 |---|---|---|---|
@@ -166,7 +166,12 @@ router check, which now routes again only the real marker's nets (run 021).
 Open:
 - The top's sign-off, its logic power against the goal of 6.2 mW, flat
   timing, scan shift, the targets script and the hand-off views of release
-  1.1: run 021's `make signoff-lp` was still running at this commit.
+  1.1: run 021's `make signoff-lp` was still in the top's closing stage at
+  this commit. That stage's ECO route stops once on a pin without an
+  access point (DRT-1231 on a `scan_en` pin, as in run 020) and routes
+  again with `scan_en`'s wires destroyed, at release 1.0's four threads,
+  which made it over 95 minutes long; the release run does not yet fit
+  in one session.
 - F3: the top's stages now read the SDC again once parasitics are in
   (commit 29ddf7d), which on run 020's routed top gives the `llr_ready`
   path sign-off's order's +42.66 ps at SS in place of +20.63 ps; whether
