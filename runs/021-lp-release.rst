@@ -15,6 +15,10 @@ nothing was copied in from another build folder.
 Partition
 ---------
 
+.. image:: img/pud_part_lp_final.png
+   :width: 240
+   :alt: pud_part_lp routed, the same layout as run 019's
+
 The partition's stages took 13 minutes to global routing and 18 minutes of
 detailed routing at 8 threads (``route_threads``), with nothing else routing
 on the machine. The router ended at 0 violations. The router check found
@@ -61,6 +65,10 @@ static IR drop                  0.398%       not judged   0.398%
 Top
 ---
 
+.. image:: img/pud_top_lp_final.png
+   :width: 260
+   :alt: pud_top_lp after its final stage: four partitions about the spine, the spine's cells and the south-edge pins
+
 The top's stages ran on this partition's views: global placement 4
 minutes, the tree 8, global routing 4, detailed routing 79 minutes at 8
 threads (the partition's sign-off ran beside it) to 0 violations.
@@ -74,8 +82,32 @@ route then stopped after 36 minutes on a pin without an access point
 and started again with the wires of ``scan_en`` destroyed; after its first
 pass that route stood at 2,577 violations. The stage routes at release
 1.0's four threads, since its scripts are release 1.0's, and it was still
-routing at this record's commit, 95 minutes into the stage. The final
-stage, the top's sign-off and the checks that need them had not run.
+routing 95 minutes into the stage, and its second ECO route ran 97
+minutes (6 CPU hours at 4 threads) and ended at 260 violations, unchanged
+over its last iterations up to the 64th. The flow's closing stage does not
+stop on violations that its router leaves, so the final stage ran and
+``make signoff-lp`` went on to the top's sign-off, which must fail its
+routing check on this database.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 260.
+   [INFO DRT-0267] cpu time = 06:13:06, elapsed time = 01:37:25, memory = 10542.86 (MB), peak = 11887.82 (MB)
+   pud_top_lp final: cells 29910, 3991.9 um2, SLVT 8.0%
+   SS setup: worst slack 20.7 ps, total negative slack 0.0 ps, u_llr.entry[4].value[5]$_DFFE_PP_/D
+   FF hold: worst slack 11.3 ps, total negative slack 0.0 ps, u_llr.scaled_im[40]$_DFFE_PP_/D
+
+The router's report (``eco_route_drc.rpt``) holds 248 metal spacing
+markers, 9 shorts and 3 others, all in the spine (x from 100 to 120 um),
+on M1 and M2. 215 of them name ``VSS`` or ``VDD`` against a signal, most
+often the first net of a gated spine clock (``clknet_0_u_in.skid_entry[0]``,
+``clknet_0_u_route.slot[11]`` and others). The closing stage changed only 5
+masters (four ``OA211x2`` and one ``BUFx2`` to SLVT) and added 46 cells, so
+the markers come from the second route after ``scan_en``'s wires were
+destroyed, which reroutes a net that reaches every flop of the spine. In
+release 1.0 the same stage routed clean; in run 020 it was still in this
+second route at the stop. The cause inside the router was not found in
+this run.
 
 .. code-block:: text
 

@@ -166,12 +166,14 @@ router check, which now routes again only the real marker's nets (run 021).
 Open:
 - The top's sign-off, its logic power against the goal of 6.2 mW, flat
   timing, scan shift, the targets script and the hand-off views of release
-  1.1: run 021's `make signoff-lp` was still in the top's closing stage at
-  this commit. That stage's ECO route stops once on a pin without an
-  access point (DRT-1231 on a `scan_en` pin, as in run 020) and routes
-  again with `scan_en`'s wires destroyed, at release 1.0's four threads,
-  which made it over 95 minutes long; the release run does not yet fit
-  in one session.
+  1.1. In run 021 the top's closing stage stopped once on a pin without
+  an access point (DRT-1231 on a `scan_en` pin, as in run 020), routed
+  again with `scan_en`'s wires destroyed, and ended after 97 more minutes
+  at 260 router violations in the spine (M1 and M2 spacing, mostly rails
+  against the first nets of gated spine clocks). The top's sign-off was
+  still running at this commit and cannot pass routing on that database.
+  The closing stage routes at release 1.0's four threads; the release run
+  does not yet fit in one session.
 - F3: the top's stages now read the SDC again once parasitics are in
   (commit 29ddf7d), which on run 020's routed top gives the `llr_ready`
   path sign-off's order's +42.66 ps at SS in place of +20.63 ps; whether
