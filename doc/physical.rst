@@ -405,6 +405,11 @@ parasitics first (finding F3). Release 1.1's stage wrapper
 parasitics once the tree is built, and once the extraction of both repair
 corners is read; on run 020's routed top this gives ``llr_ready`` +42.66 ps
 at SS, as in a session that reads the parasitics first, against +20.63 ps.
+The SDC also sets ``scan_en`` by case analysis, which a stage lifts to
+repair ``scan_en``'s own net and sets to 1 for shift mode's hold repair,
+so the wrapper keeps each case setting that the stage makes and applies it
+again after every read. Without that, run 021's tree stage repaired
+``scan_en`` as a constant and left its 3,521 loads unbuffered.
 
 ``make part-views`` writes the partition's hand-off views from its final
 database: the abstract LEF with the pins in the spine's order, the netlist,

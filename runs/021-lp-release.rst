@@ -106,8 +106,39 @@ masters (four ``OA211x2`` and one ``BUFx2`` to SLVT) and added 46 cells, so
 the markers come from the second route after ``scan_en``'s wires were
 destroyed, which reroutes a net that reaches every flop of the spine. In
 release 1.0 the same stage routed clean; in run 020 it was still in this
-second route at the stop. The cause inside the router was not found in
-this run.
+second route at the stop.
+
+Top's sign-off, and the fault behind it
+---------------------------------------
+
+The top's sign-off passed routing (the router's leftover markers are not
+among sign-off's), LVS, timing at every corner and mode, power, IR drop,
+the bench, coverage and gatesim, and failed the electrical check: 3,530
+scan enable pins over the slew limit at every corner, the worst at
+146.6 ns. Its DRC had not ended at this record's commit.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 527 s
+   FAIL  electrical   7 of 13 items passed, 587 s
+           fail slew/func/SS: 3530 pins over; worst threshold[9]$_SDFFCE_PP1P_/SE 146.6 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 587 s
+   PASS  power        3 of 3 items passed, 1005 s
+   PASS  ir           2 of 2 items passed, 1228 s
+
+The final netlist has all 3,521 of the top's ``SE`` pins on the
+``scan_en`` port's own net. The tree stage repairs that net with its case
+analysis lifted (``unset_case_analysis``, ``estimate_parasitics``,
+``repair_design``), and the stage wrapper that fixes F3 read the SDC again
+after that estimate, which set the case back to 0, so ``repair_design``
+saw a constant: it inserted 4 buffers in 2 nets, where run 020's tree
+stage, without the wrapper, inserted 401 buffers in 3 nets. The
+unbuffered net is also the likely cause of the closing stage's trouble: its
+first route stopped on an ``SE`` pin of that net and its second route
+rerouted the whole net. The wrapper now keeps the case settings that a
+stage makes and applies them again after each read of the SDC; run on this
+run's ``stitch.odb``, the tree stage with it inserted 401 buffers in 3 nets
+again. The top must be built again from its tree stage.
 
 .. code-block:: text
 

@@ -102,12 +102,13 @@ logic), and its review is the fourth table of `doc/design_review.rst`.
 
 Release 1.1 is built by one `make signoff-lp` from an empty build folder
 (run 021, commit 4c83a2b). Its partition gives SIGNOFF PASS with both power
-goals met; the top's closing stage and sign-off were still running at this
-commit, so the top's figures below are the flow's.
+goals met; the top failed sign-off's electrical check on a fault of the
+flow that is fixed since, and must be built again from its tree stage, so
+the top's figures below are the flow's.
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | `pud_part_eco` PASS, `pud_top_eco` PASS | `pud_part_lp` PASS (run 021); `pud_top_lp` running in run 021 |
+| Sign-off | SIGNOFF PASS | `pud_part_eco` PASS, `pud_top_eco` PASS | `pud_part_lp` PASS (run 021); `pud_top_lp` FAIL in run 021 on the electrical check (`scan_en` unbuffered, fixed in the flow since), DRC unfinished |
 | Logic's power at TT (`power_mw - macro_power_mw`) | 6.4 mW partition, 6.2 mW top | partition 7.50 mW, top 7.22 mW | partition 5.35 mW (run 021); top not measured yet |
 | Power at TT | 29.6 mW partition, 125.7 mW top | partition 29.6 mW, top 125.7 mW | partition 18.50 mW (run 021); top not measured yet |
 | Setup at SS, 1.0 GHz | no negative slack | partition +15.2 ps, top +7.9 ps | partition +18.1 ps (run 021); top +7.6 ps in the flow at global route (run 021) |
@@ -166,14 +167,18 @@ router check, which now routes again only the real marker's nets (run 021).
 Open:
 - The top's sign-off, its logic power against the goal of 6.2 mW, flat
   timing, scan shift, the targets script and the hand-off views of release
-  1.1. In run 021 the top's closing stage stopped once on a pin without
-  an access point (DRT-1231 on a `scan_en` pin, as in run 020), routed
-  again with `scan_en`'s wires destroyed, and ended after 97 more minutes
-  at 260 router violations in the spine (M1 and M2 spacing, mostly rails
-  against the first nets of gated spine clocks). The top's sign-off was
-  still running at this commit and cannot pass routing on that database.
-  The closing stage routes at release 1.0's four threads; the release run
-  does not yet fit in one session.
+  1.1. In run 021 the top's sign-off failed its electrical check: the
+  3,521 scan enable pins of the top hung unbuffered on the `scan_en` port,
+  because the SDC that the F3 fix reads again put `scan_en`'s case back
+  while the tree stage repaired that net with the case lifted. The wrapper
+  now keeps a stage's own case settings (tested on run 021's tree stage:
+  401 buffers on `scan_en` again, as in run 020), so the top must be built
+  again from its tree stage. The same run's closing stage stopped once on
+  an `SE` pin of that net (DRT-1231), routed again with `scan_en`'s wires
+  destroyed and ended after 97 more minutes at 260 router violations in
+  the spine, which sign-off's routing check did not count. The closing
+  stage routes at release 1.0's four threads; the release run does not yet
+  fit in one session.
 - F3: the top's stages now read the SDC again once parasitics are in
   (commit 29ddf7d), which on run 020's routed top gives the `llr_ready`
   path sign-off's order's +42.66 ps at SS in place of +20.63 ps; whether
