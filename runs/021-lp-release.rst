@@ -140,6 +140,14 @@ stage makes and applies them again after each read of the SDC; run on this
 run's ``stitch.odb``, the tree stage with it inserted 401 buffers in 3 nets
 again. The top must be built again from its tree stage.
 
+Sign-off's power check on this top passed. Its ``power/instances.tsv``,
+summed over the top's own 89,551 instances (the four partitions count with
+their own run's 18.50 mW in sign-off's total), gives 4.99 mW for the top's
+logic, against the goal of 6.2 mW and release 1.0's 7.22 mW. This is a sum
+of sign-off's table on a database that cannot sign off, not sign-off's
+figure; the 401 ``scan_en`` buffers that the fixed tree stage adds are
+constant in the workload and add only their leakage.
+
 .. code-block:: text
 
    pud_top_lp cts: cells 29567, SS setup: worst slack 10.5 ps, FF hold: worst slack 11.8 ps

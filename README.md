@@ -179,6 +179,10 @@ Open:
   the spine, which sign-off's routing check did not count. The closing
   stage routes at release 1.0's four threads; the release run does not yet
   fit in one session.
+- The top's logic power: the sum of sign-off's `power/instances.tsv` over
+  the top's own cells on run 021's faulty database is 4.99 mW (goal 6.2,
+  release 1.0 7.22 mW); this is not sign-off's figure, which waits for a
+  top that signs off.
 - F3: the top's stages now read the SDC again once parasitics are in
   (commit 29ddf7d), which on run 020's routed top gives the `llr_ready`
   path sign-off's order's +42.66 ps at SS in place of +20.63 ps; whether
