@@ -138,7 +138,8 @@ first route stopped on an ``SE`` pin of that net and its second route
 rerouted the whole net. The wrapper now keeps the case settings that a
 stage makes and applies them again after each read of the SDC; run on this
 run's ``stitch.odb``, the tree stage with it inserted 401 buffers in 3 nets
-again. The top must be built again from its tree stage.
+again. The top must be built again; its stages all rerun, since the
+wrapper is an input of each.
 
 Sign-off's power check on this top passed. Its ``power/instances.tsv``,
 summed over the top's own 89,551 instances (the four partitions count with
@@ -169,6 +170,7 @@ Checks of the run so far
    SPINE PASS: 37 spine input bits, each partition's from a register of its own (build/pud_top_lp/synth.v)
    XRESET PASS in 67 s, no unknown control output after reset
    LATENCY PASS: 32 estimations within 1500 cycles, 430 partials within 12 cycles
+   SCAN PASS pud_part, 8 chains in 117 s
 
 Release 1.0 unchanged
 ---------------------

@@ -103,8 +103,9 @@ logic), and its review is the fourth table of `doc/design_review.rst`.
 Release 1.1 is built by one `make signoff-lp` from an empty build folder
 (run 021, commit 4c83a2b). Its partition gives SIGNOFF PASS with both power
 goals met; the top failed sign-off's electrical check on a fault of the
-flow that is fixed since, and must be built again from its tree stage, so
-the top's figures below are the flow's.
+flow that is fixed since, and must be built again (its stages all rerun,
+since the fixed wrapper is an input of each), so the top's figures below
+are the flow's.
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 |
 |---|---|---|---|
@@ -162,7 +163,8 @@ register per partition at synthesis (F2, `scripts/check_spine.py`); spare
 cells at both levels (F4); the README names release commits (F1); the
 flow of both levels (`flow/lp.mk`); the make target `signoff-lp`; the
 partition's sign-off (SIGNOFF PASS in run 021, power goals met); the
-router check, which now routes again only the real marker's nets (run 021).
+router check, which now routes again only the real marker's nets (run 021);
+the partition's scan shift (8 chains of 609 or 610 flops, run 021).
 
 Open:
 - The top's sign-off, its logic power against the goal of 6.2 mW, flat
@@ -173,7 +175,7 @@ Open:
   while the tree stage repaired that net with the case lifted. The wrapper
   now keeps a stage's own case settings (tested on run 021's tree stage:
   401 buffers on `scan_en` again, as in run 020), so the top must be built
-  again from its tree stage. The same run's closing stage stopped once on
+  again. The same run's closing stage stopped once on
   an `SE` pin of that net (DRT-1231), routed again with `scan_en`'s wires
   destroyed and ended after 97 more minutes at 260 router violations in
   the spine, which sign-off's routing check did not count. The closing
@@ -186,7 +188,7 @@ Open:
 - F3: the top's stages now read the SDC again once parasitics are in
   (commit 29ddf7d), which on run 020's routed top gives the `llr_ready`
   path sign-off's order's +42.66 ps at SS in place of +20.63 ps; whether
-  flat setup reaches +10 ps waits for run 021's flat timing.
+  flat setup reaches +10 ps waits for flat timing on a top that signs off.
 - The partition's hold slack alone is +4.1 ps at SS (run 021), on a scan
   input, with the 12 ps margin that scan inputs now take; flat timing will
   show whether a block-internal hold path keeps its margin.
