@@ -171,6 +171,15 @@ Checks of the run so far
    XRESET PASS in 67 s, no unknown control output after reset
    LATENCY PASS: 32 estimations within 1500 cycles, 430 partials within 12 cycles
    SCAN PASS pud_part, 8 chains in 117 s
+   SCAN pud_top: 22981 flops on 8 chains, longest 2875, 2923 shift cycles
+   SCAN PASS pud_top, 8 chains in 2157 s
+
+The top's scan shift ran on the database that failed the electrical check;
+shift simulation does not see slew, so it shows the chains' order and
+connection only. A rebuild of the top with the fixed wrapper was started
+in the same build folder after this run; its tree stage inserted 401
+buffers in 3 nets and reports +10.4 ps of setup at SS (29,962 cells). It
+is not part of run 021's figures.
 
 Release 1.0 unchanged
 ---------------------

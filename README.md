@@ -164,7 +164,9 @@ cells at both levels (F4); the README names release commits (F1); the
 flow of both levels (`flow/lp.mk`); the make target `signoff-lp`; the
 partition's sign-off (SIGNOFF PASS in run 021, power goals met); the
 router check, which now routes again only the real marker's nets (run 021);
-the partition's scan shift (8 chains of 609 or 610 flops, run 021).
+the partition's scan shift (8 chains of 609 or 610 flops, run 021); the top's
+chains shift through in run 021 too (8 chains of up to 2,875 flops), on the
+database that failed sign-off.
 
 Open:
 - The top's sign-off, its logic power against the goal of 6.2 mW, flat
