@@ -115,9 +115,9 @@ lp-top-route: lp-top-place
 	    build/pud_top_lp/global_route.stamp \
 	    -- $(lp_top_run)=flow/scripts/lp_top_detail_route.tcl openroad -exit flow/scripts/lp_stage.tcl
 	$(stage) pud_top_lp fix fix.odb $(lp_top_stages) flow/scripts/top_extract.tcl flow/scripts/top_fix.tcl \
-	    flow/scripts/eco_route.tcl build/pud_top_lp/detail_route.stamp \
+	    flow/scripts/eco_route.tcl flow/scripts/lp_top_fix.tcl build/pud_top_lp/detail_route.stamp \
 	    -- bash -c '$(lp_top_run)=flow/scripts/top_extract.tcl openroad -exit flow/scripts/lp_stage.tcl && \
-	    $(lp_top_run)=flow/scripts/top_fix.tcl openroad -exit flow/scripts/lp_stage.tcl'
+	    $(lp_top_run)=flow/scripts/lp_top_fix.tcl openroad -exit flow/scripts/lp_stage.tcl'
 
 lp-top-final: lp-top-route
 	$(stage) pud_top_lp final final.odb $(lp_top_stages) flow/scripts/top_final.tcl build/pud_top_lp/fix.stamp \
