@@ -411,6 +411,12 @@ so the wrapper keeps each case setting that the stage makes and applies it
 again after every read. Without that, run 021's tree stage repaired
 ``scan_en`` as a constant and left its 3,521 loads unbuffered.
 
+Release 1.1's detailed routes run at 8 threads (``route_threads``), the
+others at 4. The top's closing stage is release 1.0's script, which sets 4
+threads; in run 021 its ECO route took 36 and 97 minutes, the longest step
+of the release run, so ``lp_top_fix.tcl`` runs that script unchanged with
+only its ``detailed_route`` calls at 8 threads (from run 022).
+
 ``make part-views`` writes the partition's hand-off views from its final
 database: the abstract LEF with the pins in the spine's order, the netlist,
 the SPEF, the SDC, and a Liberty timing model for SS, TT and FF. Each Liberty

@@ -65,3 +65,17 @@ pud_top_eco,setup_slack_ns,0.007895
 pud_top_eco,synth_cells,23837
 pud_top_eco,timed_endpoints,14282
 pud_top_eco,wire_length_um,174383
+pud_top_lp,bench_alloc_cycles,8993
+pud_top_lp,cell_area_um2,4051.2
+pud_top_lp,core_area_um2,67285.9
+pud_top_lp,die_area_um2,68428.6
+pud_top_lp,excepted_endpoints,0
+pud_top_lp,exceptions,1
+pud_top_lp,hold_slack_ns,0.011754
+pud_top_lp,logic_power_mw,4.99562
+pud_top_lp,period_ns,1
+pud_top_lp,power_mw,78.991
+pud_top_lp,setup_slack_ns,0.017529
+pud_top_lp,synth_cells,24002
+pud_top_lp,timed_endpoints,14450
+pud_top_lp,wire_length_um,166597

@@ -104,8 +104,70 @@ if {abs($setup) > $limit || abs($hold) > $limit} {
     error "no constrained path in the design"
 }
 
+# Release 1.1's spare flops (flow/scripts/lp_spares.tcl) take clock and data from a tie cell and drive
+# nothing, so their clock pins are the only register pins that may stand unclocked. Each one is checked:
+# named as a spare cell, its clock on a net driven by one TIELO cell, and no output with a load. Release
+# 1.0 has no spare cells, so this leaves its report as it was.
+proc spare_flop_clock {name} {
+    if {![regexp {^(.*/)?spare_\d+_\d+/CLK$} $name]} {
+        return 0
+    }
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$pin eq "" || $net eq ""} {
+        return 0
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || ![string match TIELO* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        return 0
+    }
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set loaded [get_nets -quiet -of_objects $output]
+        if {$loaded ne "" && [llength [get_pins -quiet -of_objects $loaded -filter "direction == input"]]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc without_spare_clocks {report} {
+    set kept {}
+    set spares 0
+    set section ""
+    foreach line [concat [split [string trim $report] \n] {{Warning: end.}}] {
+        if {[regexp {^Warning: There (?:are|is) (\d+) (.*)\.$} $line -> count what] || $line eq "Warning: end."} {
+            if {$section ne ""} {
+                lassign $section header listed pins
+                if {$listed != [llength $pins]} {
+                    error "check_setup lists [llength $pins] pins under '$header'"
+                }
+                set others $pins
+                if {[string match "*unclocked register/latch pin*" $header]} {
+                    set others {}
+                    foreach pin $pins {
+                        if {![spare_flop_clock $pin]} {
+                            lappend others $pin
+                        }
+                    }
+                    incr spares [expr {[llength $pins] - [llength $others]}]
+                }
+                if {[llength $others]} {
+                    lappend kept $header {*}[lmap pin $others {string cat "  " $pin}]
+                }
+            }
+            set section [expr {$line eq "Warning: end." ? "" : [list $line $count {}]}]
+        } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+            lset section 2 [concat [lindex $section 2] [list $pin]]
+        } elseif {[string trim $line] ne ""} {
+            lappend kept $line
+        }
+    }
+    puts "FLAT SPARE CLOCKS $::mode $::corner $spares spare flops' clock pins tied low, left out of check_setup"
+    return [join $kept \n]
+}
+
 # every endpoint timed in both modes, and every SI in shift mode
 sta::with_output_to_variable unconstrained {check_setup -verbose}
+set unconstrained [without_spare_clocks $unconstrained]
 set scan_inputs [regexp -all -line {^\s+\S+/SI$} $unconstrained]
 set lines [llength [split [string trim $unconstrained] \n]]
 puts "FLAT CHECK_SETUP $mode $corner $lines lines, untimed SI pins $scan_inputs"
