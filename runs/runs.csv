@@ -23,3 +23,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 020,be8f2a3,pud_top_lp,global_route,4.9,0.0,12.0,0,-,4047.9,30275,release 1.1 top on run 019's partition: outline kept (spine 22.410 um at 60.4%); late spine gates re-tapped (68.6 to 25.1 ps); closing stage unfinished at the record
 021,4c83a2b,pud_part_lp,signoff,18.1,0.0,4.1,0,0,6323.9,45804,release 1.1 partition from an empty build folder (make signoff-lp); SIGNOFF PASS; logic 5.35 mW total 18.50 mW; router check routed net1773/net3411 again
 021,4c83a2b,pud_top_lp,final,20.7,0.0,11.3,0,260,3991.9,29910,release 1.1 top in the release run; closing stage's ECO route hit DRT-1231 on scan_en and ended at 260 router violations in the spine; sign-off running at the record
+022,0253443,pud_part_lp,signoff,18.1,0.0,4.1,0,0,6323.9,45804,release 1.1 partition: run 021's stages up to date by content stamp; sign-off again SIGNOFF PASS with run 021's figures
+022,0253443,pud_top_lp,signoff,17.5,0.0,11.8,0,264,4051.2,30327,release 1.1 top built again from synthesis; SIGNOFF PASS; logic 5.00 mW total 78.99 mW; flat +17.5 ps SS +7.5 ps FF; closing stage's ECO route leaves 264 router markers that sign-off's routing check does not count

@@ -15,7 +15,7 @@ resource element to the UCI decoder.
 | Release | What it is | Built and signed off by | State |
 |---|---|---|---|
 | 1.0 | the frozen design and the late change (ECO) | `make signoff` | signed off at both levels in run 016 (commit 5fbc578); release commit 5ec2b95 |
-| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | in progress: see What is closed and what is open |
+| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | signed off at both levels in run 022 (commit 0253443); open points listed below |
 
 Every file that release 1.0's stages and sign-off runs read is as it was
 at commit 5ec2b95, and the Makefile only includes `flow/lp.mk` besides (run
@@ -100,35 +100,46 @@ margin that shift mode needs. Both levels carry spare cells. The plan, with
 the measurements that it rests on, is in `doc/physical.rst` (Power of the
 logic), and its review is the fourth table of `doc/design_review.rst`.
 
-Release 1.1 is built by one `make signoff-lp` from an empty build folder
-(run 021, commit 4c83a2b). Its partition gives SIGNOFF PASS with both power
-goals met; the top failed sign-off's electrical check on a fault of the
-flow that is fixed since, and must be built again (its stages all rerun,
-since the fixed wrapper is an input of each), so the top's figures below
-are the flow's.
+Release 1.1 is signed off at both levels: `pud_part_lp` and `pud_top_lp`
+give SIGNOFF PASS with both power goals met, and every own check passes
+(run 022, commit 0253443; flat timing and the targets script at commit
+092c4d4). The partition was built by `make signoff-lp` from an empty build
+folder in run 021 (commit 4c83a2b); run 022 ran `make signoff-lp` again in
+that folder, found every partition stage up to date by its content stamp,
+built the top again from synthesis after a fix to its stage wrapper, and
+signed off both levels. Figures below are run 022's unless another run is
+named. Release commit: the commit that lands run 022's record (see
+`runs/022-lp-top.rst`).
 
-| Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 |
+| Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 (run 022) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | `pud_part_eco` PASS, `pud_top_eco` PASS | `pud_part_lp` PASS (run 021); `pud_top_lp` FAIL in run 021 on the electrical check (`scan_en` unbuffered, fixed in the flow since), DRC unfinished |
-| Logic's power at TT (`power_mw - macro_power_mw`) | 6.4 mW partition, 6.2 mW top | partition 7.50 mW, top 7.22 mW | partition 5.35 mW (run 021); top not measured yet |
-| Power at TT | 29.6 mW partition, 125.7 mW top | partition 29.6 mW, top 125.7 mW | partition 18.50 mW (run 021); top not measured yet |
-| Setup at SS, 1.0 GHz | no negative slack | partition +15.2 ps, top +7.9 ps | partition +18.1 ps (run 021); top +7.6 ps in the flow at global route (run 021) |
-| Hold at SS and FF | no negative slack | partition +19.6 ps, top +23.7 ps | partition +4.1 ps (run 021) |
-| Flat setup and hold, func | no negative slack | +3.2 ps at SS, +15.9 ps at FF | not run yet |
-| Allocation time | 10,000 cycles | 8,993 | 8,993 (run 021) |
+| Sign-off | SIGNOFF PASS | `pud_part_eco` PASS, `pud_top_eco` PASS | `pud_part_lp` PASS (28 passed), `pud_top_lp` PASS (29 passed) |
+| Logic's power at TT (`power_mw - macro_power_mw`) | 6.4 mW partition, 6.2 mW top | partition 7.50 mW, top 7.22 mW | partition 5.35 mW, top 5.00 mW |
+| Power at TT | 29.6 mW partition, 125.7 mW top | partition 29.6 mW, top 125.7 mW | partition 18.50 mW, top 78.99 mW |
+| Setup at SS, 1.0 GHz | no negative slack | partition +15.2 ps, top +7.9 ps | partition +18.1 ps, top +17.5 ps |
+| Hold at SS and FF | no negative slack | partition +19.6 ps, top +23.7 ps | partition +4.1 ps, top +11.8 ps |
+| Flat setup and hold, func | no negative slack | +3.2 ps at SS, +15.9 ps at FF | +17.5 ps at SS, +7.5 ps at FF |
+| Flat shift mode, SS and FF | no negative slack | setup +2,289.4 ps, hold +15.9 ps | setup +2,725.7 ps, hold +7.5 ps |
+| Allocation time | 10,000 cycles | 8,993 | 8,993 |
 | Estimation latency, partial to LLR | 1,500 and 12 cycles | 1,336 and 11 | 1,336 and 11 (`check-latency-lp`) |
 | Four-state reset | no unknown control output | pass | pass (`check-reset-lp`) |
-| Partition cells | 52,000 | 41,073 synthesized, 48,935 routed | 40,854 synthesized, 45,804 routed with 451 spare cells (run 021) |
-| Top cells | 30,000 | 23,837 synthesized, 31,531 routed | 24,002 synthesized, 30,275 at global route with 250 spare cells (run 020) |
-| Outline | partition 14,270 to 14,273 um2, top at most 68,446 um2 | 97.524 x 146.340 um, 219.618 x 311.580 um | the same (runs 019 and 020) |
-| Utilization at the floorplan | 53% partition | partition 52.9%, spine 59.9% | partition 52.8%, spine 60.4% (flow's floorplan reports, runs 019 and 020) |
-| Port skew, port registers | 50 ps | partition 17.9 ps, top 19.9 ps | partition 41.8 ps (run 021) |
-| Clock slew at TT | 60 ps | partition 33.0 ps, top 35.6 ps | partition 26.1 ps (run 021) |
-| SLVT share | at most 32% | partition 7.6%, top 7.8% | partition 7.7%, top 7.9% at global route |
+| Partition cells | 52,000 | 41,073 synthesized, 48,935 routed | 40,854 synthesized, 45,804 routed with 451 spare and tie cells |
+| Top cells | 30,000 | 23,837 synthesized, 31,531 routed | 24,002 synthesized, 30,327 routed with 275 spare and tie cells |
+| Outline | partition 14,270 to 14,273 um2, top at most 68,446 um2 | 97.524 x 146.340 um, 219.618 x 311.580 um | the same (sign-off: 14,272 and 68,429 um2) |
+| Utilization at the floorplan | 53% partition | partition 52.9%, spine 59.9% | partition 52.8%, spine 60.4% |
+| Row channel | at most 10 um | 4.188 um | 4.188 um |
+| Pins and pin order | spine edge, spine order | in order in all four placements | in order in all four placements and at the top's south edge |
+| Port skew, port registers | 50 ps | partition 17.9 ps, top 19.9 ps | partition 41.8 ps, top 17.9 ps |
+| Spine register skew, flat | 50 ps | SS at most 33.5 ps, FF 20.4 ps | SS at most 42.7 ps, FF 29.8 ps |
+| Clock slew at TT | 60 ps | partition 33.0 ps, top 35.6 ps | partition 26.1 ps, top 36.6 ps |
+| Static IR drop | 0.6% partition, 1.4% top, 2% in all | 0.398%, 1.121%, 1.519% | 0.398%, 0.700%, 1.098% |
+| SLVT share | at most 32% | partition 7.6%, top 7.8% | partition 7.7%, top 7.9% |
+| DRC, LVS, routing | clean | clean, 0 router violations | sign-off clean at both levels; the top's closing stage leaves 264 router markers (open list) |
+| Scan shift | every chain | partition 8 chains of 607 to 618, top 8 of 2,860 to 2,903 flops | partition 8 chains of 609 or 610, top 8 of 2,871 to 2,875 flops |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 70%, top 96.7% and 85% | partition 96.7% and 70%, top 90% and 85% |
 | Coverage | 90% lines and branches | partition 99.3% and 99.1%, top 99.7% and 99.4% | the same |
 | Spine drivers | one register per partition | 5 of 37 bits shared | 37 of 37 own (`check-spine-lp`) |
-| Spare cells | about 1% of cells | none | partition 410 cells and 41 ties, top 250 cells and 25 ties (run 020) |
+| Spare cells | about 1% of cells | none | partition 410 cells and 41 ties, top 250 cells and 25 ties |
 
 Paths through the SRAM and register-file macros, the power and the IR drop
 rest on typical-only macro views, so they are estimates.
@@ -137,15 +148,15 @@ rest on typical-only macro views, so they are estimates.
 
 By sign-off's categories, at TT on the bench's workload run (mW):
 
-| Category | `pud_part` 1.0 (run 017) | `pud_part` 1.1 (run 021) | `pud_top` 1.0 (run 016) | `pud_top` 1.1 (020) |
+| Category | `pud_part` 1.0 (run 017) | `pud_part` 1.1 (runs 021, 022) | `pud_top` 1.0 (run 016) | `pud_top` 1.1 (run 022) |
 |---|---|---|---|---|
-| clock | 1.93 | 1.41 | 2.92 | - |
-| sequential | 2.72 | 1.89 | 2.94 | - |
-| combinational | 2.84 | 2.05 | 1.35 | - |
-| logic (the three above) | 7.50 | 5.35 | 7.22 | - |
-| of which leakage | 0.08 | 0.08 | 0.04 | - |
-| macros, with the specification's estimates | 22.11 | 13.15 | 118.43 | - |
-| total | 29.61 | 18.50 | 125.65 | - |
+| clock | 1.93 | 1.41 | 2.92 | 2.25 |
+| sequential | 2.72 | 1.89 | 2.94 | 1.63 |
+| combinational | 2.84 | 2.05 | 1.35 | 1.11 |
+| logic (the three above) | 7.50 | 5.35 | 7.22 | 5.00 |
+| of which leakage | 0.08 | 0.08 | 0.04 | 0.05 |
+| macros, with the specification's estimates | 22.11 | 13.15 | 118.43 | 74.00 |
+| total | 29.61 | 18.50 | 125.65 | 78.99 |
 
 The SRAM gates took the views' internal power of the four SRAMs from 10.76
 to 1.80 mW per partition (runs 017 and 019). The view charges a clock edge
@@ -160,40 +171,43 @@ supports; the RTL patch (`lp/rtl.patch`) with the SRAM read assertions and
 their bench (`tb/unit/run_sram_read.sh`); the locked bench on the release
 1.1 RTL with every run, mutants and coverage at both levels; one spine
 register per partition at synthesis (F2, `scripts/check_spine.py`); spare
-cells at both levels (F4); the README names release commits (F1); the
-flow of both levels (`flow/lp.mk`); the make target `signoff-lp`; the
-partition's sign-off (SIGNOFF PASS in run 021, power goals met); the
-router check, which now routes again only the real marker's nets (run 021);
-the partition's scan shift (8 chains of 609 or 610 flops, run 021); the top's
-chains shift through in run 021 too (8 chains of up to 2,875 flops), on the
-database that failed sign-off.
+cells at both levels (F4); the README names release commits (F1); F3, with
+flat setup at +17.5 ps at SS against the +10 ps aimed at (the `llr_ready`
+path is not among the 20 worst flat paths, the 20th at +22.4 ps); the flow
+of both levels (`flow/lp.mk`) and the make target `signoff-lp`; sign-off of
+both levels with the power goals met (run 022); flat timing, scan shift
+through every chain of both levels, the four-state reset, latency, spine
+and targets checks, and the power report (run 022); the hand-off views of
+release 1.1 (`make handoff-lp`).
 
 Open:
-- The top's sign-off, its logic power against the goal of 6.2 mW, flat
-  timing, scan shift, the targets script and the hand-off views of release
-  1.1. In run 021 the top's sign-off failed its electrical check: the
-  3,521 scan enable pins of the top hung unbuffered on the `scan_en` port,
-  because the SDC that the F3 fix reads again put `scan_en`'s case back
-  while the tree stage repaired that net with the case lifted. The wrapper
-  now keeps a stage's own case settings (tested on run 021's tree stage:
-  401 buffers on `scan_en` again, as in run 020), so the top must be built
-  again. The same run's closing stage stopped once on
-  an `SE` pin of that net (DRT-1231), routed again with `scan_en`'s wires
-  destroyed and ended after 97 more minutes at 260 router violations in
-  the spine, which sign-off's routing check did not count. The closing
-  stage routes at release 1.0's four threads; the release run does not yet
-  fit in one session.
-- The top's logic power: the sum of sign-off's `power/instances.tsv` over
-  the top's own cells on run 021's faulty database is 4.99 mW (goal 6.2,
-  release 1.0 7.22 mW); this is not sign-off's figure, which waits for a
-  top that signs off.
-- F3: the top's stages now read the SDC again once parasitics are in
-  (commit 29ddf7d), which on run 020's routed top gives the `llr_ready`
-  path sign-off's order's +42.66 ps at SS in place of +20.63 ps; whether
-  flat setup reaches +10 ps waits for flat timing on a top that signs off.
-- The partition's hold slack alone is +4.1 ps at SS (run 021), on a scan
-  input, with the 12 ps margin that scan inputs now take; flat timing will
-  show whether a block-internal hold path keeps its margin.
+- The top's closing stage leaves 264 router markers in the spine (156
+  metal spacing, 56 shorts, 36 end-of-line keep-out and 16 others, on M1
+  to M5, many between a spine clock gate's output net and the rails),
+  which its ECO route stops working on after its fourth pass. Sign-off's
+  routing check finds 0 violations and 0 shorts on the same database and
+  its DRC deck, run on 141 of 704 windows, finds nothing, and LVS passes,
+  but the router's own markers are not cleared. A trial outside the flow
+  with a full route after the closing stage's repairs ended at 0 router
+  violations in about 50 minutes with +5.7 ps of setup at SS in the flow's
+  extraction; making that the closing stage needs a repair pass on the new
+  routes (run 022 record).
+- No single `make signoff-lp` from an empty build folder has run at the
+  release commit. The partition's stages ran from empty in run 021 and
+  were reused by content stamp in run 022, whose top stages ran in full.
+  From the stage times of runs 021 and 022 such a run takes about six
+  hours: the partition about 75 minutes to its views, the top's detailed
+  route 64 minutes and its closing stage 65 minutes (two ECO routes after
+  DRT-1231 on an `SE` pin), and the top's sign-off 75 minutes (DRC). This
+  is not "well within a session" yet.
+- The flat timing check (`scripts/check_flat_timing.tcl`) now accepts the
+  tied clock pins of spare flops (commit 092c4d4), and release 1.0's
+  `make check-flat` reads the same script. Release 1.0 has no spare cells,
+  so its report passes through unchanged, but release 1.0 has not been
+  built again from an empty folder since the change.
+- The partition's hold slack alone is +4.1 ps at SS on a scan input, with
+  the 12 ps margin that scan inputs take; flat hold is +7.5 ps at FF (1.0:
+  +15.9 ps), on a path inside the partition's FFT-to-threshold stage.
 - The partition's control mutants stand at the bar of 70% on release 1.1
   too. The new survivors change power only or are equivalent, and are
   listed in `doc/verification.rst`.
