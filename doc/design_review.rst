@@ -117,10 +117,10 @@ with the late change's patch, on the release 1.1 RTL.
 ===== ============================================================ =========== ================================================================ ===========================================================
 Id    Failing case                                                 Severity    Fix                                                              Covered by
 ===== ============================================================ =========== ================================================================ ===========================================================
-P1    The output FIFO's entries never load while ``llr_ready``     serious     No new gate's enable depends on a port or a near-critical path   Flat timing and the top's sign-off at SS on release 1.1,
-      stays high, so a gate on them would take ``out_free``, the               in the same cycle. The FIFO's gates open on a result in the      with the ``llr_ready`` path in the run record.
+P1    The output FIFO's entries never load while ``llr_ready``     serious     No new gate's enable depends on a port or a near-critical path   Flat timing and the top's sign-off at SS on release 1.1
+      stays high, so a gate on them would take ``out_free``, the               in the same cycle. The FIFO's gates open on a result in the      (run 022: both +17.5 ps; ``llr_ready`` is not among the
       worst path, to the gate's earlier clock pin and lose about               last stage at the write pointer, both registers, and the load
-      28 ps of flat setup.                                                     selects stay at the entries' inputs.
+      28 ps of flat setup.                                                     selects stay at the entries' inputs.                             20 worst flat paths, the 20th at +22.4 ps).
 P2    A mutant that holds a new gate open changes no port, and the serious     New tests go into benches of their own. Each reader of an SRAM   Mutants at both levels on the release 1.1 RTL (CI);
       macro model no longer makes late read data unknown once the              asserts that it takes read data only in the cycle after an       ``tb/unit/run_sram_read.sh``, whose bad inputs fire each
       clock is gated, so a late reader goes unseen.                            enabled read of that SRAM.                                       assertion and which fails when one is removed.
@@ -128,9 +128,9 @@ P3    An ``ICGx1`` at a 256x32 clock pin gives about 203 ps of     moderate    E
       transition against the 60 ps clock slew limit, and the                   and taps the tree earlier by the delay of both. The register     the targets script, the electrical check and hold at the
       register file's two pins exceed its 46 fF limit. A gate on               file gets no gate.                                               macro pins in the partition's sign-off.
       the register file saves nothing.
-P4    Goals on the total power were met by the SRAM gates alone,   moderate    Goals on the logic's power (``power_mw - macro_power_mw``), 6.4  Goals of ``pud_part_lp`` and ``pud_top_lp``; the SRAM
-      by removing view clock energy that sits on top of the                    and 6.2 mW, and the total no higher than release 1.0's. The      gates' saving apart in the README.
-      specification's macro estimate.                                          SRAM gates' saving is reported apart, as an upper bound.
+P4    Goals on the total power were met by the SRAM gates alone,   moderate    Goals on the logic's power (``power_mw - macro_power_mw``), 6.4  Goals of ``pud_part_lp`` and ``pud_top_lp`` (run 022: 5.35
+      by removing view clock energy that sits on top of the                    and 6.2 mW, and the total no higher than release 1.0's. The      and 5.00 mW, both PASS); the SRAM gates' saving apart
+      specification's macro estimate.                                          SRAM gates' saving is reported apart, as an upper bound.         in the README.
 F1    The README named a release tag that the repository does not  minor       The README names each release's commit.                          The README.
       hold.
 F2    Synthesis merged the four partitions' spine registers for    moderate    Those registers are kept per partition at synthesis.             ``scripts/check_spine.py`` on the synthesized top (CI),
@@ -138,9 +138,10 @@ F2    Synthesis merged the four partitions' spine registers for    moderate    T
       release 1.0 buffered the partition inputs afterwards.
 F3    The flat worst path runs from ``llr_ready`` through two hold moderate    The SDC picked the budgets' reference register before the top's  Run 020's timing sessions (``llr_ready`` +42.66 ps at SS
       buffers to a buffer with 49 loads, and the flow's own                    stages read their parasitics, which moved every port path. The   with the fix, as with parasitics first, against +20.63 ps);
-      extraction reads it 11 to 16 ps better than sign-off.                    top's stages read it again once parasitics are in (commit        run 021's stages. Open until the top's sign-off and flat
-                                                                               29ddf7d). ``llr_ready`` has 4 loads at synthesis in release 1.1. timing of release 1.1 have run.
+      extraction reads it 11 to 16 ps better than sign-off.                    top's stages read it again once parasitics are in (commit        run 022's flat timing, +17.5 ps at SS, with ``llr_ready``
+                                                                               29ddf7d). ``llr_ready`` has 4 loads at synthesis in release 1.1. off the 20 worst paths (the 20th at +22.4 ps).
 
 F4    Neither level has spare cells, so no later change can be     moderate    Both levels carry spare gates and flops, 1% of the placed cells, Spare cell lists of both levels' flows; cell and power
-      made in the metal layers alone.                                          at the busiest tiles, inputs tied.                               figures of release 1.1.
+      made in the metal layers alone.                                          at the busiest tiles, inputs tied.                               figures of release 1.1 (run 022: 451 and 275 spare and
+                                                                                                                                                tie cells, in every figure).
 ===== ============================================================ =========== ================================================================ ===========================================================

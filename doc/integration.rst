@@ -206,10 +206,10 @@ ECO design does. Inside, registers that load in few cycles, the spine's
 stages and each SRAM run on clock gates of their own, and both levels carry
 spare cells (physical design document, Power of the logic and Spare cells).
 ``make handoff-lp`` writes its views into ``build/handoff/lp/``, as the
-other sets. Release 1.1's partition is signed off (run 021); its top's
-sign-off has not run yet, and the hand-off set has not been built. The
-partition's figures are those of run 021, beside release
-1.0's with the late change (run 016; the logic's power is the frozen
+other sets. Release 1.1 is signed off at both levels (run 022), and run 022
+built its hand-off set. The partition's figures are those of runs 021 and
+022 (the same build), the top's those of run 022, beside release 1.0's with
+the late change (run 016; the partition's logic power is the frozen
 partition's of run 017, which the late change moves by under 0.1 mW):
 
 ================================================= ============ ============
@@ -224,10 +224,29 @@ clock slew at TT                                  33.0 ps      26.1 ps
 mean clock arrival at the registers, SS           -            285.5 ps
 ================================================= ============ ============
 
+================================================= ============ ============
+Figure, ``pud_top``                               1.0          1.1
+================================================= ============ ============
+power at TT, partitions included                  125.7 mW     79.0 mW
+logic's power at TT                               7.22 mW      5.00 mW
+setup slack at SS, alone                          +7.9 ps      +17.5 ps
+hold slack, alone                                 +23.7 ps     +11.8 ps
+flat setup at SS, func                            +3.2 ps      +17.5 ps
+flat hold at FF, func                             +15.9 ps     +7.5 ps
+port register skew about the mean                 19.9 ps      17.9 ps
+spine register skew, flat, SS                     33.5 ps      42.7 ps
+clock slew at TT                                  35.6 ps      36.6 ps
+mean clock arrival at the registers, SS           -            426.9 ps
+static IR drop, worst rail                        1.121%       0.700%
+================================================= ============ ============
+
 The partition's port registers now sit 41.8 ps from the mean arrival at
 most (limit 50 ps), since most registers sit behind a gate and the port
 registers do not, so the top's spine registers are balanced against a
-mean that moved. The top's figures of release 1.1 have not been measured.
+mean that moved; flat, the spine registers on partition port paths lie at
+most 42.7 ps from it at SS (limit 50 ps). The top's closing stage leaves
+router markers in the spine that sign-off does not find (README, open
+list); chip integration sees the same sign-off-clean layout either way.
 
 Views
 -----

@@ -645,6 +645,19 @@ instead of 6,553 and the tree has no dummy loads. Its setup slack at SS is
 at TT 26.1 ps. Its logic draws 5.35 mW and the whole partition 18.50 mW at
 TT.
 
+Release 1.1's top (run 022, SIGNOFF PASS) has 30,327 cells after routing,
+275 of them spare cells and their ties, against 31,531 in release 1.0. Its
+tree stage puts 401 buffers on ``scan_en``. Its setup slack at SS is +17.5
+ps, its hold slack +11.8 ps at FF, its port skew 17.9 ps and its clock slew
+at TT 36.6 ps; its logic draws 5.00 mW and the whole top, with the four
+partitions, 78.99 mW at TT. Flat timing gives +17.5 ps of setup at SS and
++7.5 ps of hold at FF in functional mode. The top's closing stage ended its
+ECO route at 264 router markers in the spine, mostly between a spine clock
+gate's output net and the rails on M1 and M2, which the router stopped
+working on after its fourth pass and which sign-off's routing, DRC and LVS
+checks do not find; a full route after the closing stage's repairs ended at
+0 markers in a trial outside the flow (run 022 record).
+
 The cell counts exceed the first estimates (26,000 and 15,000) by about 60%,
 which is why the partition outline is larger than the first estimate of
 80.5 um by 121 um.

@@ -112,7 +112,12 @@ warning from the SPEF reader, a loaded net without parasitics or a partly
 annotated net (``report_parasitic_annotation``), and a design in which no
 path crosses into a partition (through the ``in_`` pins in functional mode,
 the ``scan_in`` pins in shift mode). In functional mode ``check_setup`` must
-be clean. In shift mode the D pins and the functional outputs are held by
+be clean, except for the clock pins of release 1.1's spare flops: a pin is
+left out only if its cell is named as a spare cell (``spare_N_M``), its
+clock net is driven by one ``TIELO`` cell and no output of the cell has a
+load, and the count left out is printed (378 in run 022). On a copy of run
+022's top netlist with one spare flop renamed, the check failed on that
+flop's clock. In shift mode the D pins and the functional outputs are held by
 case analysis and are left out, but a scan input (``SI``) without a timed
 path fails. The script prints the worst setup and hold slack of each run and
 the worst slack of the paths that cross into a partition, and fails on any
