@@ -15,7 +15,7 @@ resource element to the UCI decoder.
 | Release | What it is | Built and signed off by | State |
 |---|---|---|---|
 | 1.0 | the frozen design and the late change (ECO) | `make signoff` | signed off at both levels in run 016 (commit 5fbc578); release commit 5ec2b95 |
-| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | signed off at both levels in run 022 (commit 0253443); open points listed below |
+| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | signed off at both levels in run 022 (flow of commit 0253443); release commit 092c4d4, the last that changes a file that the build, sign-off or checks read; open points listed below |
 
 Every file that release 1.0's stages and sign-off runs read is as it was
 at commit 5ec2b95, and the Makefile only includes `flow/lp.mk` besides (run
@@ -108,8 +108,8 @@ folder in run 021 (commit 4c83a2b); run 022 ran `make signoff-lp` again in
 that folder, found every partition stage up to date by its content stamp,
 built the top again from synthesis after a fix to its stage wrapper, and
 signed off both levels. Figures below are run 022's unless another run is
-named. Release commit: the commit that lands run 022's record (see
-`runs/022-lp-top.rst`).
+named (`runs/022-lp-top.rst`). Release commit: 092c4d4; the commits after
+it change documents only.
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 (run 022) |
 |---|---|---|---|
