@@ -67,8 +67,24 @@ Those nets were not among the 75 that lost their wires and no gate moved: the
 router changed them in its first passes (``u_llr.entry[1].entry_clk`` grew
 from 72 to 558 nm of wire). Sign-off's routing check on this database found
 0 violations, 0 shorts and 0 opens, and its DRC deck, which ran on 141 of
-the die's 704 windows, found nothing; LVS passed. The markers stay listed as
-a weakness of the closing stage (README, open list).
+the die's 704 windows, found nothing; LVS passed.
+
+A probe after the run (``runs/probes/022_marker_check.tcl``, not a flow
+stage) ran the router's checker afresh on the saved ``fix.odb`` in a box 3
+um around every 12th marker of the report, 22 markers on M1, M2, M3, M5
+and V4 among them 6 against the rails on M1: it found no marker in any of
+the 22 boxes. The same kind of box check found the real marker of run 019's
+partition in run 021's router check. So the 264 markers are the ECO route's
+own state at its end, not seen in the database that it wrote; they stay
+listed as a weakness of the closing stage (README, open list) until the
+closing stage ends at 0.
+
+.. code-block:: text
+
+   markers in the ECO route's report: 264
+   marker 0 M1 (104.6520 16.7490): box shows 0 markers, 0 at the ECO marker
+   marker 252 M2 (111.8030 243.6480): box shows 0 markers, 0 at the ECO marker
+   found again: 0
 
 A trial outside the flow (not committed as a stage) ran the same closing
 stage with a full route in place of the ECO route: all wires destroyed, a
@@ -106,7 +122,7 @@ Figure, ``pud_top``                     run 016 (1.0,  run 021 (1.1,  run 022 (1
 sign-off                                PASS           FAIL           PASS
                                                        (electrical)
 cells after the final stage             31,531         29,910         30,327
-buffers on ``scan_en``, tree stage     not recorded   4              401
+buffers on ``scan_en``, tree stage      not recorded   4              401
 logic power at TT (mW)                  7.22           4.99 (sum of   5.00
                                                        the table)
   clock network                         2.92                          2.25
