@@ -656,7 +656,7 @@ ECO route at 264 router markers in the spine, mostly between a spine clock
 gate's output net and the rails on M1 and M2, which the router stopped
 working on after its fourth pass and which sign-off's routing, DRC and LVS
 checks do not find, nor the router's own checker run afresh on the saved
-database around 22 of them; a full route after the closing stage's repairs ended at
+database in a box around each of them; a full route after the closing stage's repairs ended at
 0 markers in a trial outside the flow (run 022 record).
 
 The cell counts exceed the first estimates (26,000 and 15,000) by about 60%,

@@ -71,20 +71,28 @@ the die's 704 windows, found nothing; LVS passed.
 
 A probe after the run (``runs/probes/022_marker_check.tcl``, not a flow
 stage) ran the router's checker afresh on the saved ``fix.odb`` in a box 3
-um around every 12th marker of the report, 22 markers on M1, M2, M3, M5
-and V4 among them 6 against the rails on M1: it found no marker in any of
-the 22 boxes. The same kind of box check found the real marker of run 019's
-partition in run 021's router check. So the 264 markers are the ECO route's
-own state at its end, not seen in the database that it wrote; they stay
-listed as a weakness of the closing stage (README, open list) until the
-closing stage ends at 0.
+um around each of the 264 markers of the report, the rule of the
+partition's router check: it found none of them again. 18 of the 264 boxes
+showed other markers: 92 single-net markers in lines across the box (the
+kind that the partition's router check documents as depending on where the
+box begins) and one M2 corner spacing marker between
+``clknet_3_1__leaf_u_gold.gated_clk`` and ``net6994``, which a box centred
+on it shows neither in ``fix.odb`` nor in ``final.odb``. As a check of the
+probe, on run 019's partition (``final.odb`` of that run) it found the M2
+corner spacing marker on ``net1773`` and ``net3411`` that sign-off found
+there. So the 264 markers are the ECO route's own state at its end, not
+seen in the database that it wrote; they stay listed as a weakness of the
+closing stage (README, open list) until the closing stage ends at 0 by its
+own count.
 
 .. code-block:: text
 
-   markers in the ECO route's report: 264
+   markers in the report: 264
    marker 0 M1 (104.6520 16.7490): box shows 0 markers, 0 at the ECO marker
-   marker 252 M2 (111.8030 243.6480): box shows 0 markers, 0 at the ECO marker
+   marker 10 M1 (105.3180 66.4290): box shows 8 markers, 0 at the ECO marker
    found again: 0
+   (run 019's partition)  marker 0 M2 (95.2370 70.7930): box shows 1 markers, 1 at the ECO marker
+   (run 019's partition)  found again: 1
 
 A trial outside the flow (not committed as a stage) ran the same closing
 stage with a full route in place of the ECO route: all wires destroyed, a

@@ -187,8 +187,8 @@ Open:
   which its ECO route stops working on after its fourth pass. Sign-off's
   routing check finds 0 violations and 0 shorts on the same database and
   its DRC deck, run on 141 of 704 windows, finds nothing, and LVS passes;
-  the router's checker run afresh on the saved database around 22 of the
-  markers finds none of them (probe in run 022's record). The closing
+  the router's checker run afresh on the saved database in a box around
+  each of the 264 markers finds none of them (probe in run 022's record). The closing
   stage still does not end at 0 by its own router's count. A trial outside the flow
   with a full route after the closing stage's repairs ended at 0 router
   violations in about 50 minutes with +5.7 ps of setup at SS in the flow's
