@@ -109,7 +109,7 @@ that folder, found every partition stage up to date by its content stamp,
 built the top again from synthesis after a fix to its stage wrapper, and
 signed off both levels. Figures below are run 022's unless another run is
 named (`runs/022-lp-top.rst`). Release commit: 092c4d4; the commits after
-it change documents only.
+it change documents and add run 022's probe only.
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 (run 022) |
 |---|---|---|---|
@@ -188,9 +188,9 @@ Open:
   routing check finds 0 violations and 0 shorts on the same database and
   its DRC deck, run on 141 of 704 windows, finds nothing, and LVS passes;
   the router's checker run afresh on the saved database in a box around
-  each of the 264 markers finds none of them (probe in run 022's record). The closing
-  stage still does not end at 0 by its own router's count. A trial outside the flow
-  with a full route after the closing stage's repairs ended at 0 router
+  each of the 264 markers finds none of them (probe in run 022's record).
+  The closing stage still does not end at 0 by its own router's count. A
+  trial outside the flow with a full route after the closing stage's repairs ended at 0 router
   violations in about 50 minutes with +5.7 ps of setup at SS in the flow's
   extraction; making that the closing stage needs a repair pass on the new
   routes (run 022 record).
