@@ -113,8 +113,8 @@ register on the instance's clock, and ``clk`` must run while it is low. The
 minimum length is 4 cycles (four rising edges with ``rst_n`` low), which
 covers the reset pipelines of both levels. The interface specification
 (Reset) gives the ports' behaviour, in short: ``dm_ready`` and ``llr_valid``
-fall in the cycle after ``rst_n`` is sampled low, and ``dm_ready`` rises no
-earlier than 4 cycles after it is sampled high.
+fall in the cycle after ``rst_n`` is sampled low, and ``dm_ready`` rises 5
+cycles after it is sampled high.
 
 Scan
 ----

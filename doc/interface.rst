@@ -4,7 +4,9 @@ Interface
 Errigal-PUD has one clock, ``clk``, and one synchronous active-low reset,
 ``rst_n``. Every port below is sampled or driven on the rising edge of
 ``clk``. A transfer on a valid/ready pair takes place on an edge where both
-are high.
+are high. An output that changes n cycles after an edge is first seen by a
+register that samples at the n-th edge after it. The demapper may lower
+``dm_valid``, or change ``dm_data`` and ``dm_last``, before a transfer.
 
 Top-level ports
 ---------------
@@ -149,8 +151,13 @@ what the ports show.
 
 * One LLR word per data element, in element order, symbol 0 before
   symbol 1. ``llr_last`` is high on the allocation's last word.
-  ``llr_data`` and ``llr_last`` hold their values while ``llr_valid`` is low
-  and while a word waits for ``llr_ready``.
+  ``llr_data`` and ``llr_last`` hold their values while a word waits for
+  ``llr_ready``. While ``llr_valid`` is low they carry no word and may
+  change.
+* Once high, ``llr_valid`` stays high until its word is transferred or the
+  logic enters reset.
+* With the LLR FIFO empty and ``llr_ready`` high, an element's LLR word is
+  valid 24 cycles after the transfer of its 16th word.
 * A partition pulses ``pt_floor`` once per symbol, after the last estimate
   of the symbol is written and before the symbol's first ``pt_valid``. With
   it ``pt_energy`` carries the sum of the partition's four final floors, and
@@ -211,6 +218,9 @@ leaves reset three cycles after the top.
   flags, FIFO pointers, the settings queue and the group buffer's flags.
   SRAM contents and datapath registers behind a valid flag are not cleared.
 * ``dm_ready`` and ``llr_valid`` are low from the cycle after ``rst_n`` is
-  sampled low. ``dm_ready`` rises no earlier than 4 cycles after ``rst_n`` is
-  sampled high, when the partitions have left reset.
+  sampled low. ``dm_ready`` rises 5 cycles after ``rst_n`` is sampled high,
+  and it is high whenever the block is idle.
+* A transfer on the edge that samples ``rst_n`` low still takes place: an
+  LLR word transferred then is valid, and a demapper word taken then is
+  discarded with the rest.
 * ``dm_error`` and ``llr_last`` are low throughout reset.

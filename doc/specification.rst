@@ -64,7 +64,9 @@ Pilot ``m`` of symbol ``j`` uses index ``i = 4 x crb_j + m`` and the signs
 
 so that the transmitted pilot is (a + j b) / sqrt(2), as in TS 38.211,
 clause 6.4.1.3.2. The top advances both shift registers by 1600 + 8 x crb_j
-steps before the first pilot of symbol ``j``, 32 steps a cycle.
+steps before the first pilot of symbol ``j``, 32 steps a cycle while at
+least 32 remain and 8 steps a cycle after, so the advance takes
+50 + floor(crb_j / 4) + (crb_j mod 4) cycles.
 
 Pilot stripping
 ---------------
@@ -246,9 +248,12 @@ second back transforms          windowed taps read from the pilot SRAM after the
 The divider produces two quotient bits a cycle and takes 16 cycles. The
 noise sets of one stream are nested, because every comparison floor after the
 first is at most the first, so read pass 2 is skipped when pass 1 finds the
-same number of noise taps as the written pass. The estimation latency, from
-the last pilot word to ``pt_floor``, is 1,336 cycles at 16 PRBs when no pass
-is skipped and 1,140 cycles at 1 PRB.
+same number of noise taps as the written pass. An empty noise set keeps the
+previous floor without a division. The estimation latency, from the last
+pilot word to ``pt_floor``, is 1,336 cycles when no stream skips read pass 2
+and 1,140 cycles when all four do, at every PRB count, since the transforms
+always have 64 points. Skipped divisions shorten it further, to 1,108 cycles
+when every tap is kept.
 
 The combiner reads each element's estimate from its bank, forms the exact
 products with 16x16 multipliers, and adds the four streams. ``pt_valid``
@@ -259,10 +264,10 @@ Top pipeline
 
 ``top_in`` registers the demapper port and frames the stream by count.
 ``top_cfg`` captures the packet and computes ``c_init`` for each symbol, and
-``top_gold`` advances the shift registers 32 steps a cycle. Pilots of a
-symbol are accepted once its advance is done, so the first symbol's advance
-(up to 119 cycles) counts in the allocation time, and the second symbol's
-runs during the first symbol's estimation. ``top_route`` releases data
+``top_gold`` advances the shift registers as the pilot pattern gives.
+Pilots of a symbol are accepted once its advance is done, so the first
+symbol's advance (up to 120 cycles) counts in the allocation time, and the
+second symbol's runs during the first symbol's estimation. ``top_route`` releases data
 groups only after all four floor sums of the symbol and only while the
 8-word LLR FIFO has room for every element in flight. Two spine registers
 stand between the group buffer and each partition and two between each
