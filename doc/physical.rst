@@ -585,6 +585,8 @@ Target                            Stages
                                   four sign-off runs and the own checks
 ``ci-flow``                       the partition through global placement,
                                   its flow checks and the floorplan check
+``ci-flow-lp``                    the same for release 1.1's partition, with
+                                  its spare cells
 ================================= ===========================================
 
 ``make ci-flow`` fails on an SDC warning or error in either mode (a name that
@@ -595,6 +597,16 @@ does not reach every cell. ``scripts/check_floorplan.py`` holds the placed
 partition to the utilization (53% within 2 points), the aspect ratio, the
 halos and blockages, the macro orientation, the pin order of the interface
 specification, the routing layers and the scan swap.
+
+Release 1.1's partition gets the same checks after the global placement
+that adds its spare cells (``make ci-flow-lp``). A spare flop is the only
+register that may stand without a clock or without scan. The flow checks
+leave out of ``check_setup`` the clock pins of flops named ``spare_N_M``
+whose clock net is driven by one ``TIELO`` cell and whose output has no
+load, and print their count (82). The floorplan check counts apart from the
+scan flops those named ``spare_N_M`` whose every input is on a net driven by
+one ``TIELO`` cell and whose output has no load. Any other unclocked or
+unscanned flop fails both.
 
 Settings per stage are in ``flow/pud_part.cfg.tcl`` and
 ``flow/pud_top.cfg.tcl``, and the kit's files in ``flow/platform.cfg.tcl``.

@@ -1,5 +1,6 @@
 # release 1.1: the late change's sources with the power patches, built at both levels from synthesis
-.PHONY: lp-src lp lp-part lp-part-synth lp-part-place lp-part-route lp-part-final lp-part-views
+.PHONY: lp-src lp lp-part lp-part-synth lp-part-global-place lp-part-place lp-part-route lp-part-final lp-part-views
+.PHONY: ci-flow-lp ci-checks-lp check-floorplan-lp
 .PHONY: lp-top lp-top-synth lp-top-place lp-top-route lp-top-final
 .PHONY: signoff-part-lp signoff-top-lp check-scan-lp check-flat-lp check-targets-lp check-reset-lp check-latency-lp
 .PHONY: check-spine-lp check-power-lp signoff-lp handoff-lp check-power
@@ -35,7 +36,7 @@ lp-part-synth: lp-src
 	$(stage) pud_part_lp synth synth.v $(lp_part_common) flow/scripts/synth.tcl $(lp_part_rtl) \
 	    -- env RTL_FILES="$(lp_part_rtl)" yosys -c flow/scripts/synth.tcl
 
-lp-part-place: lp-part-synth
+lp-part-global-place: lp-part-synth
 	$(stage) pud_part_lp floorplan floorplan.odb $(lp_part_common) flow/scripts/part_floorplan.tcl \
 	    build/pud_part_lp/synth.stamp -- openroad -exit flow/scripts/part_floorplan.tcl
 	$(stage) pud_part_lp scan scan.odb $(lp_part_common) flow/scripts/scan.tcl build/pud_part_lp/floorplan.stamp \
@@ -48,6 +49,8 @@ lp-part-place: lp-part-synth
 	    -- openroad -exit flow/scripts/part_pdn.tcl
 	$(stage) pud_part_lp global_place global_place.odb $(lp_part_common) flow/scripts/lp_global_place.tcl \
 	    flow/scripts/lp_spares.tcl build/pud_part_lp/pdn.stamp -- openroad -exit flow/scripts/lp_global_place.tcl
+
+lp-part-place: lp-part-global-place
 	$(stage) pud_part_lp detail_place detail_place.odb $(lp_part_common) flow/scripts/detail_place.tcl \
 	    flow/scripts/report.tcl build/pud_part_lp/global_place.stamp -- openroad -exit flow/scripts/detail_place.tcl
 	$(stage) pud_part_lp stitch stitch.odb $(lp_part_common) flow/scripts/part_stitch.tcl flow/scripts/report.tcl \
@@ -76,6 +79,18 @@ lp-part-final: lp-part-route
 lp-part-views: lp-part-final
 	$(stage) pud_part_lp views views/pud_part.lef $(lp_part_common) flow/scripts/views.tcl \
 	    build/pud_part_lp/final.stamp flow/scripts/views.sh -- flow/scripts/views.sh
+
+# checks that CI runs on the partition of release 1.1, whose spare cells are added at global placement
+ci-flow-lp: ci-checks-lp check-floorplan-lp
+
+ci-checks-lp: lp-part-global-place
+	$(stage) pud_part_lp ci_checks - $(lp_part_common) flow/scripts/ci_checks.tcl build/pud_part_lp/global_place.stamp \
+	    -- openroad -exit flow/scripts/ci_checks.tcl
+
+check-floorplan-lp: lp-part-global-place
+	$(PYTHON) scripts/check_floorplan.py --settings flow/pud_part.cfg.tcl flow/pud_part_lp.cfg.tcl \
+	    --interface doc/interface.rst --floorplan build/pud_part_lp/scan.def --placed build/pud_part_lp/global_place.def \
+	    --lef $(part_lefs)
 
 # top, with release 1.1's partition as its hardened block
 lp_top_stages := $(lp_top_common) flow/scripts/top_open.tcl build/pud_part_lp/views/pud_part_SS.lib \

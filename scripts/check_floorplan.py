@@ -18,16 +18,18 @@ def read_text(path):
         raise CheckError(f"cannot read {path}: {error.strerror}")
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", read_text(path), re.M):
-        settings[match.group(1)] = match.group(2).strip("{}").split()
+    for path in paths:
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", read_text(path), re.M):
+            settings[match.group(1)] = match.group(2).strip("{}").split()
     return settings
 
 
 def read_lef_sizes(paths):
     sizes = {}
     pins = {}
+    directions = {}
     for path in paths:
         text = read_text(path)
         for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
@@ -35,15 +37,18 @@ def read_lef_sizes(paths):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             sizes[name] = (float(size.group(1)), float(size.group(2)))
             xs = []
+            directions[name] = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 if "USE POWER" in pin.group(2) or "USE GROUND" in pin.group(2):
                     continue
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                directions[name][pin.group(1)] = direction.group(1) if direction else None
                 for rect in re.finditer(r"RECT ([\d.]+) [\d.]+ ([\d.]+) [\d.]+", pin.group(2)):
                     xs.append((float(rect.group(1)) + float(rect.group(2))) / 2)
             pins[name] = xs
     if not sizes:
         raise CheckError("no cell sizes in the LEF files")
-    return sizes, pins
+    return sizes, pins, directions
 
 
 def section(text, name):
@@ -98,7 +103,49 @@ def read_def(path):
         for match in re.finditer(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES"))
     ]
     design["supply_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\w+)", section(text, "SPECIALNETS")))
+
+    # connections of each net, before any routing statement
+    nets = {}
+    for entry in section(text, "NETS").split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match:
+            continue
+        head = re.split(r"\s\+\s", entry[match.end():], maxsplit=1)[0]
+        nets[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    design["nets"] = nets
     return design
+
+
+def spare_flops(placed, directions):
+    """Release 1.1's spare flops: named spare_N_M, every input on a net that one TIELO cell drives, no output
+    with a load."""
+    pins_of = {}
+    for net, connections in placed["nets"].items():
+        for instance, pin in connections:
+            pins_of.setdefault(instance, []).append((pin, net))
+    components = placed["components"]
+    spares = set()
+    for name, component in components.items():
+        master = component["master"]
+        if not re.fullmatch(r"spare_\d+_\d+", name) or master not in directions:
+            continue
+        connected = dict(pins_of.get(name, []))
+        tied = True
+        for pin, direction in directions[master].items():
+            net = connected.get(pin)
+            if direction == "INPUT":
+                drivers = [] if net is None else [
+                    instance for instance, _ in placed["nets"][net]
+                    if instance != name and instance in components and components[instance]["master"].startswith("TIELO")]
+                others = [] if net is None else [
+                    instance for instance, _ in placed["nets"][net]
+                    if instance not in drivers and not re.fullmatch(r"spare_\d+_\d+", instance)]
+                tied = tied and len(drivers) == 1 and not others
+            elif net is not None and len(placed["nets"][net]) > 1:
+                tied = False
+        if tied:
+            spares.add(name)
+    return spares
 
 
 def expected_pin_order(path):
@@ -129,7 +176,7 @@ def layer_number(name):
 def check(arguments):
     problems = []
     settings = read_settings(arguments.settings)
-    sizes, lef_pins = read_lef_sizes(arguments.lef)
+    sizes, lef_pins, directions = read_lef_sizes(arguments.lef)
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
 
@@ -234,11 +281,14 @@ def check(arguments):
     if any(layer_number(layer) is None or layer_number(layer) > top_layer for layer in supply):
         problems.append(f"supply wiring on {supply}")
 
-    # every register a scan flop
-    flops = [component["master"] for component in placed["components"].values()]
-    scan = sum(master.startswith("SDFH") for master in flops)
-    plain = [master for master in flops if re.match(r"(DFF|DHL|DLL|SDFL)", master)]
-    print(f"flops {scan} scan, {len(plain)} without scan")
+    # every register a scan flop, but for spare flops with every input tied
+    spares = spare_flops(placed, directions)
+    flops = [(name, component["master"]) for name, component in placed["components"].items()]
+    scan = sum(master.startswith("SDFH") for _, master in flops)
+    spare = sum(name in spares and re.match(r"(DFF|DHL|DLL|SDFL)", master) is not None for name, master in flops)
+    plain = [f"{name} ({master})" for name, master in flops
+             if re.match(r"(DFF|DHL|DLL|SDFL)", master) and name not in spares]
+    print(f"flops {scan} scan, {spare} spare with inputs tied, {len(plain)} without scan")
     if not scan:
         problems.append("no scan flops")
     if plain:
@@ -248,7 +298,7 @@ def check(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings, later files over earlier")
     parser.add_argument("--interface", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
     parser.add_argument("--placed", required=True, help="DEF after placement")

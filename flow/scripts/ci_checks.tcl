@@ -19,6 +19,37 @@ foreach MODE {func shift} {
     }
 }
 
+# Release 1.1's spare flops take clock and data from a tie cell and drive nothing, so their clock pins are
+# the only register pins that may stand unclocked. Each one is checked: named as a spare cell, its clock on
+# a net driven by one TIELO cell, and no output with a load.
+proc spare_flop_clock {block name} {
+    if {![regexp {^(spare_\d+_\d+)/CLK$} $name -> inst_name]} { return 0 }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} { return 0 }
+    set driver [[[lindex $drivers 0] getInst] getMaster]
+    if {![string match TIELO* [$driver getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc unclocked {section} {
+    lassign $section count listed kept
+    if {$listed != $count} { fail "check_setup: $count unclocked register pins, $listed listed" }
+    foreach pin $kept { fail "check_setup: unclocked $pin" }
+}
+
 # every endpoint must be constrained in functional mode
 set MODE func
 read_sdc $sdc_file
@@ -26,9 +57,33 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
 set messages [utl::teeStringEnd]
+set spare_clocks 0
+set section ""
 foreach line [split $messages \n] {
-    if {[string trim $line] ne ""} { fail "check_setup: $line" }
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+        set section [list $count 0 {}]
+        continue
+    }
+    if {$section ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        lset section 1 [expr {[lindex $section 1] + 1}]
+        if {[spare_flop_clock [ord::get_db_block] $pin]} {
+            incr spare_clocks
+        } else {
+            lset section 2 [concat [lindex $section 2] [list $pin]]
+        }
+        continue
+    }
+    if {$section ne ""} {
+        unclocked $section
+        set section ""
+    }
+    fail "check_setup: $line"
 }
+if {$section ne ""} {
+    unclocked $section
+}
+puts "spare flop clock pins left out of check_setup: $spare_clocks"
 
 # macros: placed, on the site grid with their pins on track, inside the core and apart
 set block [ord::get_db_block]

@@ -228,6 +228,7 @@ signoff run signoff/pud_part.toml --only lock,design,bench  # bench at the parti
 python3 scripts/check_latency.py                            # latency targets
 make part-place top-place                                   # flow to detailed placement
 make ci-flow                                                # partition to global placement, with checks
+make ci-flow-lp                                             # release 1.1 partition to global placement, with checks
 make eco-src part-eco top-eco                               # the late change on the frozen databases
 make handoff handoff-eco                                    # hand-off views of both designs
 make -j3 signoff                                            # release 1.0: both designs to GDS, four sign-off runs and own checks (hours)
