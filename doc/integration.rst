@@ -279,8 +279,10 @@ File                           Content
 ``LEVEL_TT.lib``,              in an OpenROAD session of its own and without the port drivers,
 ``LEVEL_FF.lib``               so that the SoC's own driver is counted once
 ``LEVEL_func.sdc``,            constraints of each mode as written by OpenROAD, drivers and
-``LEVEL_shift.sdc``            loads included; the budgets refer to the clock pin of an
-                               internal register, so they need the level's netlist
+``LEVEL_shift.sdc``            loads included; the budgets refer to the clock pin of the
+                               register nearest the mean clock arrival with the final
+                               extraction read, as sign-off picks it, so they need the
+                               level's netlist and parasitics
 ``LEVEL.v``                    final netlist without taps and fill; ``pud_top.v`` instantiates
                                ``pud_part``, whose netlist is ``pud_part.v``
 ``LEVEL.spef``                 parasitics of the final stage's extraction, for the level's own

@@ -426,6 +426,17 @@ hides hold misses at the top. The timing models come from the SDC without
 ``set_driving_cell``, so that the clock port's driver is not counted into
 every arc. The top uses these views for all four placements.
 
+``write_timing_model`` takes its clock-to-output arcs from the last full
+timing update. The partition's views read the parasitics after the SDC,
+whose register pick for the port budgets makes that update on the clock tree
+without wires, so every clock-to-output arc of the partition's views is 22 to
+30 ps early at SS and 12 to 14 ps early at FF (run 023). This stands open in
+``signoff/pending``, because the views are an input of every top stage. The
+top's views (``make handoff``) read the parasitics first and update timing
+before the model is written, and the hand-off SDC of both levels reads the
+parasitics before the SDC, so that the budgets count from the register that
+sign-off picks.
+
 Flat timing
 -----------
 

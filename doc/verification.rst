@@ -105,7 +105,10 @@ top's SDC is read with ``MODE`` set and ``clock_tree_built`` set, so clocks
 are propagated and the top's port budgets count from the mean clock arrival
 over the registers of both levels. The top's parasitics are read after the
 SDC, because the SDC sets port loads, and the partition's parasitics are
-read once for each copy with ``-path u_partN``.
+read once for each copy with ``-path u_partN``. The SDC is then read once
+more, so that the register that the port budgets count from is picked on
+the extracted clock tree, as sign-off picks it. The session prints that
+register and the mean clock arrival.
 
 A session fails on a cell without a model (physical cells excepted), a
 warning from the SPEF reader, a loaded net without parasitics or a partly

@@ -9,7 +9,7 @@ handoff_copy = cp $(addprefix build/$(2)/views/,$(call handoff_views,$(1))) buil
 # both levels into build/handoff/SET: $(1) the set, $(2) the partition's folder, $(3) the top's folder
 define handoff_set
 	$(stage) $(2) sdc views/pud_part_shift.sdc flow/platform.cfg.tcl flow/pud_part.cfg.tcl flow/pud_part.sdc \
-	    flow/scripts/top_views.tcl flow/scripts/handoff_views.sh build/$(2)/final.odb \
+	    flow/scripts/top_views.tcl flow/scripts/handoff_views.sh build/$(2)/final.odb build/$(2)/final.spef \
 	    -- flow/scripts/handoff_views.sh pud_part
 	$(stage) $(3) views views/pud_top.lef flow/platform.cfg.tcl flow/pud_top.cfg.tcl flow/pud_top.sdc \
 	    flow/scripts/top_views.tcl flow/scripts/handoff_views.sh build/$(3)/final.odb build/$(3)/final.spef \

@@ -28,33 +28,42 @@ foreach part $partitions {
 # constraints of the top, with the clock tree built
 set MODE $mode
 set clock_tree_built 1
-read_sdc flow/pud_top.sdc
+proc read_constraints {} {
+    global mode
+    uplevel #0 {read_sdc flow/pud_top.sdc}
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the case moves from
-# the port to the scan flops' SE pins, and the clock gates see scan_en free and pass the clock
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-    if {![llength $scan_enables]} {
-        error "no scan flop found"
+    # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the case moves from
+    # the port to the scan flops' SE pins, and the clock gates see scan_en free and pass the clock
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+        if {![llength $scan_enables]} {
+            error "no scan flop found"
+        }
+        set_case_analysis 1 $scan_enables
+
+        # the SDC took the mean clock arrival with the gated registers unclocked, so the shift budgets
+        # (4000 ps late, 0 early at every port) are set again against the mean of all registers
+        set outside [at_mean_arrival clk]
+        set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+        set_input_delay {*}$outside -max 4000 $inputs
+        set_input_delay {*}$outside -min 0 $inputs
+        set_output_delay {*}$outside -max 4000 [all_outputs]
+        set_output_delay {*}$outside -min 0 [all_outputs]
     }
-    set_case_analysis 1 $scan_enables
-
-    # the SDC took the mean clock arrival with the gated registers unclocked, so the shift budgets
-    # (4000 ps late, 0 early at every port) are set again against the mean of all registers
-    set outside [at_mean_arrival clk]
-    set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
-    set_input_delay {*}$outside -max 4000 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
-    set_output_delay {*}$outside -max 4000 [all_outputs]
-    set_output_delay {*}$outside -min 0 [all_outputs]
 }
 
-# the SDC sets port loads, so the parasitics are read after it
+# the SDC sets port loads, so the parasitics are read after it. It also picks the register that the port
+# budgets count from when it is read, which needs the wires of the clock tree, so it is read once more.
+read_constraints
 read_spef $::env(TOP_SPEF)
 foreach part $partitions {
     read_spef -path $part $::env(PART_SPEF)
 }
+read_constraints
+set reference [dict get [at_mean_arrival clk] -reference_pin]
+puts [format "FLAT REFERENCE %s %s %s mean clock arrival %.2f ps" $mode $corner [get_full_name $reference] \
+    [mean_clock_arrival clk]]
 
 # every loaded net must be annotated; an unloaded driver (a dummy load of the clock tree, say) has no net in the SPEF
 sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}

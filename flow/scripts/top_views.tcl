@@ -19,7 +19,9 @@ set clock_tree_built 1
 if {[info exists ::env(SDC_MODE)]} {
 
     # one mode's constraints as written, drivers included, with the budgets' reference register chosen
-    # at both corners as in the flow
+    # at both corners. The SDC picks that register when it is read, so the extraction goes in first, as
+    # sign-off reads it: without wires the mean clock arrival is about 100 ps early on the top and the
+    # pick lands on a register some 20 ps from the real mean.
     define_corners {*}$repair_corners
     foreach corner $repair_corners {
         foreach lib [level_libs $corner] {
@@ -27,6 +29,9 @@ if {[info exists ::env(SDC_MODE)]} {
         }
     }
     read_db $out/final.odb
+    foreach corner $repair_corners {
+        read_spef -corner $corner $out/final.spef
+    }
     set MODE $::env(SDC_MODE)
     read_sdc $sdc_file
     write_sdc $out/views/${design}_$MODE.sdc
@@ -38,6 +43,7 @@ if {[info exists ::env(SDC_MODE)]} {
         read_liberty $lib
     }
     read_db $out/final.odb
+    read_spef $out/final.spef
     set MODE func
 
     # the SDC's port drivers are skipped, because write_timing_model counts a driver into every arc
@@ -47,7 +53,10 @@ if {[info exists ::env(SDC_MODE)]} {
     rename ::set_driving_cell {}
     rename ::sdc_set_driving_cell ::set_driving_cell
 
-    read_spef $out/final.spef
+    # write_timing_model takes its clock-to-output arcs from the last full timing update, so timing is
+    # updated with the extraction in. With the parasitics read after the SDC, the arcs were those of the
+    # update that picked the budgets' register, on a clock tree without wires.
+    report_worst_slack -max -digits 1
     write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
     if {$corner eq "SS"} {
         write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
