@@ -231,7 +231,7 @@ power at TT, partitions included                  125.7 mW     79.0 mW
 logic's power at TT                               7.22 mW      5.00 mW
 setup slack at SS, alone                          +7.9 ps      +17.5 ps
 hold slack, alone                                 +23.7 ps     +11.8 ps
-flat setup at SS, func                            +3.2 ps      +17.5 ps
+flat setup at SS, func                            +15.2 ps     +17.5 ps
 flat hold at FF, func                             +15.9 ps     +7.5 ps
 port register skew about the mean                 19.9 ps      17.9 ps
 spine register skew, flat, SS                     33.5 ps      42.7 ps
@@ -295,6 +295,12 @@ The partition's LEF and Liberty come from ``make part-views`` and the top's
 from ``make handoff``, which also writes both levels' SDC of each mode. The
 top reads the partitions through the partition views of the same set.
 
+The partition's Liberty gives every clock-to-output arc 22 to 30 ps early at
+SS and 12 to 14 ps early at FF, because it is written from a timing update
+made before the parasitics are read. This stands open in the sign-off list.
+The top's Liberty and the SDC of both levels are written with the extraction
+read.
+
 Estimates
 ---------
 
@@ -334,10 +340,10 @@ spine register skew, flat, SS                     ``u_part0`` 33.5,       33.4, 
 spine register skew, flat, FF                     at most 20.4 ps         at most 20.4 ps         016
 setup slack at SS, ``pud_top`` alone              +7.9 ps                 +7.9 ps                 016
 hold slack at FF, ``pud_top`` alone               +23.7 ps                +23.7 ps                016
-flat setup slack at SS, functional mode           +3.4 ps                 +3.2 ps                 016
-flat hold slack at FF, functional mode            +16.0 ps                +15.9 ps                016
-flat setup slack at SS, shift mode                +2,287.8 ps             +2,289.4 ps             016
-flat hold slack at FF, shift mode                 +16.0 ps                +15.9 ps                016
+flat setup slack at SS, functional mode           +15.2 ps                +15.2 ps                023
+flat hold slack at FF, functional mode            +16.0 ps                +15.9 ps                023
+flat setup slack at SS, shift mode                +2,303.7 ps             +2,308.8 ps             023
+flat hold slack at FF, shift mode                 +16.0 ps                +15.9 ps                023
 scan chain length, ``pud_top``                    2,860 to 2,864 flops    2,860 to 2,903 flops    016
 scan chain length, ``pud_part``                   607 or 608 flops        607 to 618 flops        016
 static IR drop, ``pud_part``                      0.398% (VSS),           0.398% (VSS),           016

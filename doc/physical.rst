@@ -653,10 +653,11 @@ power at TT                     29.6 mW      29.6 mW      125.7 mW     125.7 mW
 sign-off verdict                PASS         PASS         PASS         PASS
 =============================== ============ ============ ============ ============
 
-Flat timing of both levels gives +3.4 ps of setup at SS and +16.0 ps of
-hold at FF in functional mode, and +3.2 ps and +15.9 ps with the late
-change. The worst setup path runs from ``llr_ready`` through two hold
-buffers and the output FIFO's write select. In the flat tree the spine
+Flat timing of both levels gives +15.2 ps of setup at SS and +16.0 ps of
+hold at FF in functional mode, and +15.2 ps and +15.9 ps with the late
+change (run 023, on run 015's databases built again). The worst setup path
+lies inside a partition's transform (``u_fft.stage2_q`` to the twiddle
+rotation). In the flat tree the spine
 registers on partition port paths lie at most 33.6 ps from the mean at SS
 and 20.4 ps at FF.
 

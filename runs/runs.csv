@@ -25,3 +25,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 021,4c83a2b,pud_top_lp,final,20.7,0.0,11.3,0,260,3991.9,29910,release 1.1 top in the release run; closing stage's ECO route hit DRT-1231 on scan_en and ended at 260 router violations in the spine; sign-off running at the record
 022,0253443,pud_part_lp,signoff,18.1,0.0,4.1,0,0,6323.9,45804,release 1.1 partition: run 021's stages up to date by content stamp; sign-off again SIGNOFF PASS with run 021's figures
 022,0253443,pud_top_lp,signoff,17.5,0.0,11.8,0,264,4051.2,30327,release 1.1 top built again from synthesis; SIGNOFF PASS; logic 5.00 mW total 78.99 mW; flat +17.5 ps SS +7.5 ps FF; closing stage's ECO route leaves 264 router markers that sign-off's routing check does not count
+023,0750375,pud_part,final,15.2,0.0,,0,0,6531.4,48846,all three sets built again from an empty build folder on another machine; layout pictures byte for byte those of run 016; flat +3.4 ps before the check's fix
+023,0750375,pud_top,final,19.3,0.0,24.4,0,0,4068.9,31531,frozen top built again; run 016's figures; flat func SS +15.2 ps with the budgets counted from sign-off's register (commit 6a3f162)
+023,0750375,pud_part_eco,final,15.2,0.0,,0,0,6542.0,48935,ECO partition built again; run 016's figures
+023,0750375,pud_top_eco,final,19.3,0.0,24.4,0,0,-,31531,ECO top built again; flat func SS +15.2 ps after the check's fix
+023,0750375,pud_part_lp,final,18.1,0.0,,0,0,6323.9,45804,release 1.1 partition built again; run 021's figures
+023,0750375,pud_top_lp,final,17.5,0.0,11.8,0,264,4051.2,30327,release 1.1 top built again; run 022's figures and its 264 closing-stage markers; hand-off SDC and top views written again at 6a3f162; flat +17.5 ps

@@ -3,6 +3,8 @@
 # SDC helper picks on the same session.
 # env: DESIGN (pud_part or pud_top), OUT (the level's build folder), SDC (the written file), PART_VIEWS (top)
 set design $::env(DESIGN)
+# the top's settings name the partition views of a corner
+set corner SS
 source flow/platform.cfg.tcl
 source flow/$design.cfg.tcl
 set out $::env(OUT)

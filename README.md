@@ -14,13 +14,17 @@ resource element to the UCI decoder.
 
 | Release | What it is | Built and signed off by | State |
 |---|---|---|---|
-| 1.0 | the frozen design and the late change (ECO) | `make signoff` | signed off at both levels in run 016 (commit 5fbc578); release commit 5ec2b95 |
-| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | signed off at both levels in run 022 (flow of commit 0253443); release commit 092c4d4, the last that changes a file that the build, sign-off or checks read; open points listed below |
+| 1.0 | the frozen design and the late change (ECO) | `make signoff` | signed off at both levels in run 016 (commit 5fbc578); release commit 5ec2b95; hand-off views and flat timing from commit 6a3f162 (run 023) |
+| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | signed off at both levels in run 022 (flow of commit 0253443); release commit 6a3f162, the last that changes a file that the build, sign-off or checks read; open points listed below |
 
-Every file that release 1.0's stages and sign-off runs read is as it was
-at commit 5ec2b95, and the Makefile only includes `flow/lp.mk` besides (run
-019 gives the `git diff` that shows it). Release 1.1 is a patch on the late
-change's sources (`lp/rtl.patch`, applied by `make lp-src` to a copy in
+Every file that release 1.0's layout stages and sign-off runs read is as
+it was at commit 5ec2b95, and the Makefile only includes `flow/lp.mk`
+besides (run 019 gives the `git diff` that shows it). The hand-off view
+writer (`flow/scripts/top_views.tcl`), the flat timing check and the CI
+checks changed in run 023, which also built the databases of both releases
+again from an empty build folder and found the figures of runs 016 and 022
+(cells, slack, layout pictures and flat timing before the change). Release
+1.1 is a patch on the late change's sources (`lp/rtl.patch`, applied by `make lp-src` to a copy in
 `build/lp/src`) with its own settings (`flow/pud_part_lp.cfg.tcl`,
 `flow/pud_top_lp.cfg.tcl`), its own stage scripts where its flow differs
 (`flow/scripts/lp_*.tcl`) and sign-off configurations
@@ -30,7 +34,8 @@ and case.
 
 ## Release 1.0: targets and results
 
-Figures from run 016. Slack is at SS with 5% OCV and 30 ps setup
+Figures from run 016, and flat timing from run 023 on the same databases
+built again (commit 6a3f162). Slack is at SS with 5% OCV and 30 ps setup
 uncertainty, hold at SS and FF with 8 ps, each level alone as sign-off
 times it, and flat across both levels as `make check-flat` times it.
 
@@ -39,9 +44,9 @@ times it, and flat across both levels as `make check-flat` times it.
 | Sign-off | SIGNOFF PASS | `pud_part` PASS, `pud_top` PASS | `pud_part_eco` PASS, `pud_top_eco` PASS |
 | Setup at SS, 1.0 GHz | no negative slack | partition +15.2 ps, top +7.9 ps | partition +15.2 ps, top +7.9 ps |
 | Hold at SS and FF | no negative slack | partition +19.3 ps, top +23.7 ps | partition +19.6 ps, top +23.7 ps |
-| Flat setup, func SS | no negative slack | +3.4 ps | +3.2 ps |
+| Flat setup, func SS | no negative slack | +15.2 ps | +15.2 ps |
 | Flat hold, func FF | no negative slack | +16.0 ps | +15.9 ps |
-| Flat shift mode, SS and FF | no negative slack | setup +2,287.8 ps, hold +16.0 ps | setup +2,289.4 ps, hold +15.9 ps |
+| Flat shift mode, SS and FF | no negative slack | setup +2,303.7 ps, hold +16.0 ps | setup +2,308.8 ps, hold +15.9 ps |
 | Allocation time, 16 PRBs, two symbols, 16 streams | 10,000 cycles | 8,993 | 8,993 |
 | Estimation latency | 1,500 cycles | 1,336 | 1,336 |
 | Partial to LLR | 12 cycles | 11 | 11 |
@@ -65,10 +70,12 @@ times it, and flat across both levels as `make check-flat` times it.
 | Coverage | 90% lines and branches | top 99.7% and 99.4%, partition 99.3% and 99.1% | the same |
 | Power at TT (estimate) | none | partition 29.6 mW, top 125.7 mW | partition 29.6 mW, top 125.7 mW |
 
-Flat setup stays under the +10 ps that the closure aimed at. The worst
-path runs from `llr_ready` (400 ps input budget) through two hold buffers
-and the output FIFO's write select, and the flow's own extraction reads it
-about 16 ps better than flat timing (run 013). Paths through the SRAM and
+The flat check counted the top's port budgets from a register picked on
+the clock tree without wires until run 023, which put the `llr_ready` path
+(400 ps input budget, through the output FIFO's write select) worst at
++3.4 ps; with the budgets counted from the register that sign-off picks,
+the worst flat path lies inside a partition's transform at +15.2 ps, the
+partition's own worst slack. Paths through the SRAM and
 register-file macros, the power and the IR drop rest on typical-only macro
 views, so they are estimates.
 
@@ -83,11 +90,13 @@ both levels, sign-off of both designs at both levels, flat timing, the
 hand-off views of both designs (`make handoff`, `make handoff-eco`) and the
 integration notes (`doc/integration.rst`).
 
-Open: `signoff/pending` is empty, but three points stay open. No single,
+Open: the partition's timing views (below, and the one row of
+`signoff/pending`), and three more points. No single,
 uninterrupted `make signoff` from an empty build folder has run at the
 release commit: run 015 started empty and failed on the top's GDS stream,
-and run 016 reused its databases after the fix. Flat setup (+3.4 ps) is
-under the +10 ps margin aimed at for later changes. The partition's
+and run 016 reused its databases after the fix (run 023 built the
+databases again from an empty folder at commit 0750375, without the
+sign-off runs). The partition's
 control mutants stand exactly at the bar of 70%, and every survivor is
 listed in `doc/verification.rst` with the reason that no port shows it.
 
@@ -102,14 +111,15 @@ logic), and its review is the fourth table of `doc/design_review.rst`.
 
 Release 1.1 is signed off at both levels: `pud_part_lp` and `pud_top_lp`
 give SIGNOFF PASS with both power goals met, and every own check passes
-(run 022, commit 0253443; flat timing and the targets script at commit
-092c4d4). The partition was built by `make signoff-lp` from an empty build
-folder in run 021 (commit 4c83a2b); run 022 ran `make signoff-lp` again in
+(run 022, commit 0253443; the targets script at commit 092c4d4, flat
+timing and the hand-off views at commit 6a3f162 in run 023). The partition
+was built by `make signoff-lp` from an empty build folder in run 021 (commit 4c83a2b); run 022 ran `make signoff-lp` again in
 that folder, found every partition stage up to date by its content stamp,
 built the top again from synthesis after a fix to its stage wrapper, and
 signed off both levels. Figures below are run 022's unless another run is
-named (`runs/022-lp-top.rst`). Release commit: 092c4d4; the commits after
-it change documents and add run 022's probe only.
+named (`runs/022-lp-top.rst`, `runs/023-handoff-views.rst`). Release
+commit: 6a3f162; the commits after it change documents and run records
+only.
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 (run 022) |
 |---|---|---|---|
@@ -118,8 +128,8 @@ it change documents and add run 022's probe only.
 | Power at TT | 29.6 mW partition, 125.7 mW top | partition 29.6 mW, top 125.7 mW | partition 18.50 mW, top 78.99 mW |
 | Setup at SS, 1.0 GHz | no negative slack | partition +15.2 ps, top +7.9 ps | partition +18.1 ps, top +17.5 ps |
 | Hold at SS and FF | no negative slack | partition +19.6 ps, top +23.7 ps | partition +4.1 ps, top +11.8 ps |
-| Flat setup and hold, func | no negative slack | +3.2 ps at SS, +15.9 ps at FF | +17.5 ps at SS, +7.5 ps at FF |
-| Flat shift mode, SS and FF | no negative slack | setup +2,289.4 ps, hold +15.9 ps | setup +2,725.7 ps, hold +7.5 ps |
+| Flat setup and hold, func (run 023) | no negative slack | +15.2 ps at SS, +15.9 ps at FF | +17.5 ps at SS, +7.5 ps at FF |
+| Flat shift mode, SS and FF (run 023) | no negative slack | setup +2,308.8 ps, hold +15.9 ps | setup +2,654.3 ps, hold +7.5 ps |
 | Allocation time | 10,000 cycles | 8,993 | 8,993 |
 | Estimation latency, partial to LLR | 1,500 and 12 cycles | 1,336 and 11 | 1,336 and 11 (`check-latency-lp`) |
 | Four-state reset | no unknown control output | pass | pass (`check-reset-lp`) |
@@ -178,7 +188,10 @@ of both levels (`flow/lp.mk`) and the make target `signoff-lp`; sign-off of
 both levels with the power goals met (run 022); flat timing, scan shift
 through every chain of both levels, the four-state reset, latency, spine
 and targets checks, and the power report (run 022); the hand-off views of
-release 1.1 (`make handoff-lp`).
+release 1.1 (`make handoff-lp`), with the SDC's budgets counted from the
+register that sign-off picks and the top's timing views written on the
+extraction (run 023); CI builds release 1.1's partition to global placement
+with the flow checks, the floorplan check and its early sign-off (run 023).
 
 Open:
 - The top's closing stage leaves 264 router markers in the spine (156
@@ -202,11 +215,21 @@ Open:
   route 64 minutes and its closing stage 65 minutes (two ECO routes after
   DRT-1231 on an `SE` pin), and the top's sign-off 75 minutes (DRC). This
   is not "well within a session" yet.
-- The flat timing check (`scripts/check_flat_timing.tcl`) now accepts the
-  tied clock pins of spare flops (commit 092c4d4), and release 1.0's
-  `make check-flat` reads the same script. Release 1.0 has no spare cells,
-  so its report passes through unchanged, but release 1.0 has not been
-  built again from an empty folder since the change.
+- Every clock-to-output arc of the partition's timing views (114 outputs)
+  is 22 to 30 ps early at SS and 12 to 14 ps at FF, in all three sets
+  (run 023, `signoff/pending`): `flow/scripts/views.tcl` reads the
+  parasitics after the SDC, and `write_timing_model` takes those arcs from
+  the timing update made before them. The views are an input of every top
+  stage, so the mend builds each top again and needs its sign-off again.
+  Timed with corrected views, each routed top keeps its worst setup and
+  hold at SS (paths through partition outputs keep at least 587 ps of
+  setup), and flat timing does not read the views.
+- The flat timing check and the hand-off views changed in run 023, and
+  release 1.0's `make check-flat` and `make handoff` read the same scripts.
+  Run 023 built release 1.0's databases again from an empty folder (commit
+  0750375) with run 016's figures and ran its flat check before and after
+  the change, but release 1.0's four sign-off runs have not run again
+  since.
 - The partition's hold slack alone is +4.1 ps at SS on a scan input, with
   the 12 ps margin that scan inputs take; flat hold is +7.5 ps at FF (1.0:
   +15.9 ps), on a path inside the partition's FFT-to-threshold stage.
