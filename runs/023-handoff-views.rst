@@ -176,7 +176,21 @@ Each new step was seen to fail on bad inputs that
 The early sign-off does not judge supply pins, so the first bad input passes
 there; the flow checks catch it. ``.ci/run`` on a clean clone of commit
 c92cdb5 with an empty HOME passed every step in 1,574 s, with the three
-builds of this run on the machine beside it.
+builds of this run on the machine beside it, and at commit 6a3f162 in 1,594
+s beside this run's probes. At commit 7360655, on an otherwise idle machine,
+it took 998 s and failed one step, the function checks of ``pud_top``, on
+the sign-off command's own runner:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 121 s
+           error run: the bench did not start: prlimit: failed to execute
+           /work/ci_clone/build/signoff/pud_top/mutants/bench0/test=small.sh: Text file busy
+
+The mutant check writes one script per bench run and starts the runs from
+parallel threads; a script executed while another thread is starting a
+process can fail so. The same step passed in the two runs before, on the
+same bench and RTL.
 
 Not run
 -------
