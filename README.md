@@ -265,8 +265,8 @@ bash .ci/run                                                # the test command o
 
 `signoff`'s mutant check writes a script for each bench run and starts the
 runs from parallel threads, and one start can fail with "Text file busy"
-(`prlimit: failed to execute .../test=small.sh`). It was seen once in six
-CI runs (commit 7360655, run 023). It is a fault of the command's runner,
+(`prlimit: failed to execute .../test=small.sh`). It was seen once in the
+three CI runs of run 023 (commit 7360655). It is a fault of the command's runner,
 not of the bench, and the step passes when CI runs again.
 
 ## Layout of the repository
