@@ -20,6 +20,12 @@ lef = "build/pud_part/views/pud_part.lef"
 gds = "build/pud_part/final.gds"
 lib = { slow = "build/pud_part/views/pud_part_SS.lib", typical = "build/pud_part/views/pud_part_TT.lib", fast = "build/pud_part/views/pud_part_FF.lib" }
 
+# the top-level testbench is locked, so tests added since stand in benches of their own
+[[extra_bench]]
+top = "pud_idle_tb"
+files = ["tb/pud_idle_tb.sv"]
+plusargs = ["+test=idle_after_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/pud_top.sdc"]
