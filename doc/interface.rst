@@ -224,3 +224,6 @@ leaves reset three cycles after the top.
   LLR word transferred then is valid, and a demapper word taken then is
   discarded with the rest.
 * ``dm_error`` and ``llr_last`` are low throughout reset.
+* An allocation after reset gives the same LLR words however many idle
+  cycles come before its packet. Its pilots are stripped only with the
+  pattern of its own packet.

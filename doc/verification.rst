@@ -293,3 +293,42 @@ runs only when it is busy, outside scan shift), the saturation arms of
 the unused state code of ``part_thr`` and the negative saturation arms in
 ``top_llr`` and ``top_merge`` (rounding only adds, and the noise is at least
 32).
+
+Reset followed by an idle input
+-------------------------------
+
+Every reset of the top-level testbench is followed at once by a packet, so
+no run checks an allocation that comes long after a reset. A fault that
+sets ``gold_start`` while reset holds (``top_cfg.v`` line 70) passes all of
+its runs: after each reset ``top_gold`` starts an advance of its own, with
+the settings of the last packet taken before the reset, and raises
+``ready`` when it ends. A packet that arrives later than that has its
+first pilots stripped with the old pattern until the packet's own start
+restarts the advance. When the packet follows the reset at
+once, as in the top-level testbench, its own start comes before the old
+advance ends, which takes at least 50 cycles.
+
+``tb/pud_idle_tb.sv`` is a bench of its own for ``pud_top`` with one run,
+``idle_after_reset``, which each top configuration lists under
+``[[extra_bench]]``. It reads the same case files and checks every LLR
+word against them. After case ``prb1`` it applies a reset of the minimum
+length, keeps the input idle for 300 cycles (more than the longest advance,
+120 cycles) and runs ``one_symbol``. It then starts ``prb1`` again, resets
+while its data waits for the estimates, idles for 300 cycles and runs
+``tiny_energy``. No LLR word may appear while the input is idle, and
+``dm_ready`` must be high at the end of it. The first pilot signs (a, b)
+are (-1, +1) for ``prb1``, (+1, +1) for ``one_symbol`` and (-1, -1) for
+``tiny_energy``, so a pilot stripped with the older pattern changes the LLR
+words. Cases whose first signs agree, such as ``prb1`` and
+``one_prb_clean``, do not show the fault.
+
+The sign-off command counts an extra bench for mutants and coverage, but
+not in its bench check and not at a release, where the top-level testbench
+alone binds. ``runs/probes/024_gold_start_reset.sh`` builds both benches in
+Verilator on the RTL and on a copy with the fault. On the frozen RTL and
+on the sources of the late change and of release 1.1, the new run passes
+without the fault and fails with it, at LLR word 0 of ``one_symbol``,
+while every run of the top-level testbench passes with the fault (eleven
+runs, and twelve with the late change's patch; run 024). The
+mutants that the sign-off command draws at the top do not include this
+line, so its figures do not move.

@@ -31,3 +31,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 023,0750375,pud_top_eco,final,19.3,0.0,24.4,0,0,-,31531,ECO top built again; flat func SS +15.2 ps after the check's fix
 023,0750375,pud_part_lp,final,18.1,0.0,,0,0,6323.9,45804,release 1.1 partition built again; run 021's figures
 023,0750375,pud_top_lp,final,17.5,0.0,11.8,0,264,4051.2,30327,release 1.1 top built again; run 022's figures and its 264 closing-stage markers; hand-off SDC and top views written again at 6a3f162; flat +17.5 ps
+024,64e0bb6,pud_top,bench,,,,,,,,extra bench tb/pud_idle_tb.sv (reset then 300 idle cycles) on the three tops: function checks pass; mutants 29/30 and 17/20 (1.1: 27/30 and 17/20) as before; fails on gold_start set during reset

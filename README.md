@@ -14,16 +14,20 @@ resource element to the UCI decoder.
 
 | Release | What it is | Built and signed off by | State |
 |---|---|---|---|
-| 1.0 | the frozen design and the late change (ECO) | `make signoff` | signed off at both levels in run 016 (commit 5fbc578); release commit 5ec2b95; hand-off views and flat timing from commit 6a3f162 (run 023) |
-| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | signed off at both levels in run 022 (flow of commit 0253443); release commit 6a3f162, the last that changes a file that the build, sign-off or checks read; open points listed below |
+| 1.0 | the frozen design and the late change (ECO) | `make signoff` | signed off at both levels in run 016 (commit 5fbc578); release commit 5ec2b95; hand-off views and flat timing from commit 6a3f162 (run 023); the tops' extra bench from commit 64e0bb6 (run 024) |
+| 1.1 | power respin of 1.0 with the late change, drop-in for 1.0 | `make signoff-lp` | signed off at both levels in run 022 (flow of commit 0253443); release commit 6a3f162, the last that changes a file that the build or the own checks read; the tops' extra bench from commit 64e0bb6 (run 024); open points listed below |
 
 Every file that release 1.0's layout stages and sign-off runs read is as
-it was at commit 5ec2b95, and the Makefile only includes `flow/lp.mk`
+it was at commit 5ec2b95, apart from the tops' extra bench (below), and the Makefile only includes `flow/lp.mk`
 besides (run 019 gives the `git diff` that shows it). The hand-off view
 writer (`flow/scripts/top_views.tcl`), the flat timing check and the CI
 checks changed in run 023, which also built the databases of both releases
 again from an empty build folder and found the figures of runs 016 and 022
-(cells, slack, layout pictures and flat timing before the change). Release
+(cells, slack, layout pictures and flat timing before the change). Run 024
+added a bench of its own (`tb/pud_idle_tb.sv`) to the sign-off
+configurations of the three tops. The command runs it only in its mutants
+and coverage checks, which passed on all three tops with the figures below,
+and no layout or timing input changed. Release
 1.1 is a patch on the late change's sources (`lp/rtl.patch`, applied by `make lp-src` to a copy in
 `build/lp/src`) with its own settings (`flow/pud_part_lp.cfg.tcl`,
 `flow/pud_top_lp.cfg.tcl`), its own stage scripts where its flow differs
@@ -84,7 +88,9 @@ views, so they are estimates.
 Closed: the specification and interface with the late change in sections
 of their own, the three review tables, the bit-exact model, the RTL
 (frozen) and the ECO patch, the self-checking testbench and the ECO's
-patched bench with 18 new cases, the SDC of both levels and modes, the
+patched bench with 18 new cases, a bench of its own for an allocation that
+comes long after a reset (`tb/pud_idle_tb.sv`, run 024, which catches a
+fault in the reset value of `gold_start` that the testbench misses), the SDC of both levels and modes, the
 flow of both levels to GDS with the top's closing stage, the ECO flow at
 both levels, sign-off of both designs at both levels, flat timing, the
 hand-off views of both designs (`make handoff`, `make handoff-eco`) and the
@@ -118,8 +124,8 @@ that folder, found every partition stage up to date by its content stamp,
 built the top again from synthesis after a fix to its stage wrapper, and
 signed off both levels. Figures below are run 022's unless another run is
 named (`runs/022-lp-top.rst`, `runs/023-handoff-views.rst`). Release
-commit: 6a3f162; the commits after it change documents and run records
-only.
+commit: 6a3f162; the commits after it change documents, run records and
+the tops' extra bench (commit 64e0bb6, run 024).
 
 | Target | Limit | Release 1.0 with the late change (run 016) | Release 1.1 (run 022) |
 |---|---|---|---|
