@@ -115,3 +115,7 @@ Not run: the gate-level, layout and timing checks, which the extra bench
 does not enter; the partition's checks, since the fault is in the top. No
 ``[[fault]]`` entry was added for it, so a whole sign-off run does not
 plant it again; the probe script repeats it.
+
+CI (``.ci/run``) on a clean clone of commit 9e186e0 with an empty HOME
+passed 20 of 20 steps in 881 s; its ``pud_top`` and ``pud_top_lp``
+function checks ran the new bench as ``bench1`` in their mutants check.
